@@ -1,0 +1,548 @@
+Interface of the vector load-store unit
+=======================================
+
+The unit ``vlsu`` connects one L2 slice to the eight arithmetic lanes of a
+vector core. It moves streams of 8-, 16-, 32- and 64-bit elements between
+memory and the lanes' chaining ports. Software sets up a stream through the
+AHB-Lite registers and starts it. The unit then reads or writes memory one
+64-byte line at a time and exchanges the elements with the lanes, eight
+elements of every group of 64 with each lane.
+
+This page gives what is seen at the ports and registers. The design behind
+it is described in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 900 MHz (1.111 ns). Memory and chaining ports are
+       sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released
+       synchronously inside the unit.
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - AHB reset, active low, asserted asynchronously.
+
+In scan shift both clocks run at 100 MHz and ``scan_en`` is high.
+
+Streams and groups
+------------------
+
+A stream is described by a 48-bit byte base address, a signed byte stride,
+an element width W of 1, 2, 4 or 8 bytes, an element count and a kind (load
+or store). Element e lies at byte address ``base + e * stride``. Elements
+are numbered in groups of 64. Element e belongs to group ``e / 64`` and to
+lane ``e mod 8``, so every lane holds up to eight elements of each group.
+The last group of a stream is short when the count is not a multiple of 64.
+
+The unit runs up to four streams at once, numbered 0 to 3 by their register
+block. Their age is the order in which their starts were accepted (program
+order).
+
+A lane's elements of one group are packed into 64-bit words in element
+order: its k-th element of the group (element ``64g + 8k + lane``) goes to
+word ``k / (8 / W)`` at byte ``(k mod (8 / W)) * W``. A lane therefore
+holds W words of a full group, and ``ceil(n * W / 8)`` words when it holds
+n elements of a short group. Unused bytes of a final partial word are zero
+on the load port and ignored on the store port. A lane with no element in a
+short group sends or takes no word for it.
+
+Memory read port
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mem_rd_req_valid``
+     - out
+     - 1
+     - Read request valid.
+   * - ``mem_rd_req_ready``
+     - in
+     - 1
+     - The memory takes the request.
+   * - ``mem_rd_req_addr``
+     - out
+     - 42
+     - Line address (byte address bits 47:6).
+   * - ``mem_rd_req_tag``
+     - out
+     - 14
+     - {stream[1:0], slot[5:0], line[5:0]}.
+   * - ``mem_rd_rsp_valid``
+     - in
+     - 1
+     - Read response valid.
+   * - ``mem_rd_rsp_ready``
+     - out
+     - 1
+     - The unit takes the response.
+   * - ``mem_rd_rsp_data``
+     - in
+     - 512
+     - The whole line, byte b in bits ``8b+7:8b``.
+   * - ``mem_rd_rsp_tag``
+     - in
+     - 14
+     - The tag of the request that it answers.
+
+A transfer takes place on a rising edge of ``clk`` at which valid and ready
+are both high. Valid, once raised, stays high with the same payload until
+the transfer. The memory must return the responses of one stream (tag bits
+13:12) in the order of their requests. Responses of different streams may
+come back in any order.
+
+The unit requests each line that holds at least one element of a group,
+once for each group that needs it. A line that holds the end of one group
+and the start of the next is therefore requested twice. One request carries
+every element of a unit-stride stream (stride equal to W or to -W) that lies
+in the line and belongs to the group, and at most eight consecutive elements
+of any other stride.
+
+``mem_rd_rsp_ready`` is high whenever the unit is out of reset, except in
+the cycle after it takes the last line of a short group. That cycle is left
+empty so that the lanes can write the group's final partial word.
+
+Memory write port
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mem_wr_req_valid``
+     - out
+     - 1
+     - Write request valid.
+   * - ``mem_wr_req_ready``
+     - in
+     - 1
+     - The memory takes the request.
+   * - ``mem_wr_req_addr``
+     - out
+     - 42
+     - Line address.
+   * - ``mem_wr_req_data``
+     - out
+     - 512
+     - Line data, byte b in bits ``8b+7:8b``.
+   * - ``mem_wr_req_mask``
+     - out
+     - 64
+     - Byte enables, bit b for byte b.
+   * - ``mem_wr_req_tag``
+     - out
+     - 14
+     - {stream[1:0], 2'b00, slot[3:0], line[5:0]}.
+   * - ``mem_wr_rsp_valid``
+     - in
+     - 1
+     - Write response valid.
+   * - ``mem_wr_rsp_ready``
+     - out
+     - 1
+     - The unit takes the response. High whenever out of reset.
+   * - ``mem_wr_rsp_tag``
+     - in
+     - 14
+     - The tag of the acknowledged request.
+
+Write responses may return in any order. The memory must acknowledge a
+write only once a later read of the same bytes returns the new data. A
+write request carries the elements of one group that lie in one line, with
+the same rule as for reads, and only the bytes of those elements are
+enabled.
+
+Load chaining ports
+-------------------
+
+Lane i uses bits ``64i+63:64i`` of the data bus, bits ``2i+1:2i`` of the
+stream bus, bits ``4i+3:4i`` of the ready bus and bit i of the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``chn_ld_valid``
+     - out
+     - 8
+     - A load word is offered.
+   * - ``chn_ld_data``
+     - out
+     - 512
+     - The word.
+   * - ``chn_ld_stream``
+     - out
+     - 16
+     - Stream of the word.
+   * - ``chn_ld_last``
+     - out
+     - 8
+     - The word is the lane's last word of its group.
+   * - ``chn_ld_ready``
+     - in
+     - 32
+     - Bit ``4i+s``: lane i can take a word of stream s.
+
+A word of lane i is transferred on a rising edge of ``clk`` at which
+``chn_ld_valid[i]`` and ``chn_ld_ready[4i + chn_ld_stream[2i+1:2i]]`` are
+both high. The ready bits are per stream, so that a lane that waits for one
+stream never blocks another. The ready bits must not depend on
+``chn_ld_valid`` or on the offered stream in the same cycle. The unit may
+change its offer, or drop valid, in any cycle without a transfer.
+
+Each lane receives the words of one stream in order: groups in order, and
+within a group word 0 first. Words of different streams may interleave in
+any order. A group's words are offered only after all eight lanes hold the
+group. The ``last`` bit marks the final word of a group at that lane.
+
+Store chaining ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``chn_st_valid``
+     - in
+     - 8
+     - A store word is offered.
+   * - ``chn_st_data``
+     - in
+     - 512
+     - The word.
+   * - ``chn_st_stream``
+     - in
+     - 16
+     - Stream of the word.
+   * - ``chn_st_last``
+     - in
+     - 8
+     - The word is the lane's last word of its group.
+   * - ``chn_st_ready``
+     - out
+     - 32
+     - Bit ``4i+s``: lane i takes a word of stream s in this cycle.
+
+A word is transferred on a rising edge at which ``chn_st_valid[i]`` and
+``chn_st_ready[4i + chn_st_stream[2i+1:2i]]`` are both high. The unit raises
+ready for stream s only while s is an active store stream and lane i has
+buffer room for its next word. The ready bits never depend on the offered
+word. The lane that drives the port may choose which stream to offer from
+the ready bits and may change its offer in any cycle.
+
+The words of each store stream must arrive in the packing order above. A
+word whose ``last`` bit does not match the position of the lane's last word
+of the group sets the stream's ``LAST_ERR`` status bit. The word is stored
+as given either way.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Slave select.
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address within the unit's 4 KB region.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type. NONSEQ and SEQ start a transfer.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - Write.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Transfer size. Only 32-bit (3'b010) is accepted.
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - Burst type. Each beat is handled as a single transfer.
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - Protection. Not used by the unit.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - The previous transfer on the bus has ended.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - This slave ends its transfer.
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - Error response.
+
+A transfer with a size other than 32 bits, to an unmapped address, or to an
+address with ``haddr[1:0]`` not zero, ends with the two-cycle ERROR response
+and changes nothing. A write to ``CONTROL`` while the command crossing is
+busy is held with ``hreadyout`` low until the crossing is free. Every other
+access ends with no wait state.
+
+Registers
+---------
+
+Stream s has a block of registers at ``0x20 * s`` (s = 0 to 3). The unit's
+registers start at ``0x80``. Reserved bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``BASE_LO``
+     - RW
+     - Base address bits 31:0.
+   * - 0x04
+     - ``BASE_HI``
+     - RW
+     - Bits 15:0: base address bits 47:32.
+   * - 0x08
+     - ``STRIDE``
+     - RW
+     - Signed byte stride, two's complement, sign-extended to 48 bits.
+   * - 0x0C
+     - ``COUNT``
+     - RW
+     - Bits 19:0: element count, 1 to 1,048,575.
+   * - 0x10
+     - ``CONFIG``
+     - RW
+     - Bits 1:0: width (0: 8, 1: 16, 2: 32, 3: 64 bits). Bit 4: kind
+       (0 load, 1 store).
+   * - 0x14
+     - ``CONTROL``
+     - WO
+     - Bit 0: write 1 to start the stream. Reads return zero.
+   * - 0x18
+     - ``STATUS``
+     - RO/W1C
+     - Bit 0 ``BUSY`` (RO), bit 1 ``ERROR`` (W1C), bits 6:4 ``CODE``
+       (RO, cleared with ``ERROR``), bit 8 ``LAST_ERR`` (RO).
+   * - 0x80
+     - ``ID``
+     - RO
+     - 0x564C5355.
+   * - 0x84
+     - ``UNIT_STATUS``
+     - RO/W1C
+     - Bit 0 ``CORE_RESET`` (RO): the core is in reset. Bit 1
+       ``CORE_RESET_SEEN`` (W1C). Bit 2 ``STALE`` (RO). Bit 8 ``CLEAR``
+       (write 1).
+
+The stream registers may be written at any time. A start copies them, so
+later writes do not affect a running stream.
+
+Start and refusal
+~~~~~~~~~~~~~~~~~
+
+A write of 1 to bit 0 of ``CONTROL`` starts stream s. The start is refused
+when one of these holds, and ``ERROR`` is set with ``CODE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CODE
+     - Cause
+     - Checked in
+   * - 1
+     - Base not a multiple of W.
+     - AHB domain
+   * - 2
+     - Stride not a multiple of W.
+     - AHB domain
+   * - 3
+     - Store stream with stride 0.
+     - AHB domain
+   * - 4
+     - Count of zero.
+     - AHB domain
+   * - 5
+     - The stream is busy.
+     - Core domain
+   * - 6
+     - A store stream that overlaps an older active load stream too far
+       ahead (see Ordering).
+     - Core domain
+   * - 7
+     - The core is in reset.
+     - AHB domain
+
+A start refused in the AHB domain never crosses to the core. A start refused
+with CODE 7 also ends with an ERROR response. A load stream with stride 0
+is accepted and reads the same element count times.
+
+``BUSY`` is set from the write of ``CONTROL`` until the stream is finished.
+It reads the core's own busy level through a synchronizer, held high while
+the start is crossing, so that a read right after the start sees it. A load
+stream is finished when every lane has transferred its last word. A store
+stream is finished when every write of it has been acknowledged. A stream
+that was refused is not busy.
+
+``LAST_ERR`` is kept in the core domain and is cleared when the stream
+next starts. ``STALE`` is set in the core domain when a read response is
+dropped because its stream has no outstanding request. Writing 1 to
+``CLEAR`` sends a command that clears ``STALE``. It is held, like a start,
+while the crossing is busy, and ends with an ERROR response while the core
+is in reset.
+
+Ordering
+--------
+
+A group depends on a group of an older stream when their byte ranges
+overlap and at least one of them is a store. Memory then sees the effect of
+program order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Older stream
+     - Younger stream
+     - Outcome on overlapping bytes
+   * - store
+     - load
+     - The load returns the stored data.
+   * - load
+     - store
+     - The load returns the data from before the store.
+   * - store
+     - store
+     - Memory ends with the younger stream's data.
+   * - load
+     - load
+     - Independent. The order of their reads is free.
+
+Requests of streams that do not overlap are issued in any order. A group
+waits only on older streams, so an older stream never waits for a younger
+one inside the unit.
+
+A store stream may take its data from a load stream through the lanes, as
+in an in-place update or ``y = f(x)`` over overlapping arrays. The unit
+refuses (CODE 6) a store start whose range overlaps the unread range of an
+older active load stream when the store's base lies more than 32 groups
+(``2048 * |stride|`` bytes of the load stream) ahead of the load stream's
+next unread group, in the load's direction. Closer overlaps always finish,
+because the unit buffers up to 32 groups of the load stream beyond the
+lanes' position.
+
+Within one stream, groups are issued, released and written in order. The
+elements of a load stream with stride 0 all read the same bytes.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - AHB side
+   * - ``rst_n`` low
+     - From the first instant, every ``valid`` and ``ready`` output of the
+       memory and chaining ports is low. Every stream is aborted and the
+       slots, scoreboards and range-tag table are cleared.
+     - Registers keep their values. ``CORE_RESET`` and
+       ``CORE_RESET_SEEN`` are set. ``BUSY`` reads 0 for every stream. A
+       start or clear ends with an ERROR response and CODE 7. A start that
+       was crossing is lost and ends with an ERROR response.
+   * - ``hresetn`` low
+     - Running streams go on to the end. A start whose request had reached
+       the core side before the reset is carried out; any other is lost.
+     - ``hreadyout`` is high, no transfer is taken, and every register is
+       cleared. ``BUSY`` shows the core's streams again about three
+       ``hclk`` cycles after the reset ends.
+
+The memory must drop every outstanding request of this unit when
+``rst_n`` goes low, and must not answer it after the reset. A read response
+that still arrives for a stream with no outstanding request is dropped and
+sets ``STALE``. An access in the first cycle after either reset ends is
+served normally.
+
+Rates and latency
+-----------------
+
+With the memory and the lanes always ready and a memory latency of at most
+24 cycles from request to response, a line-aligned unit-stride stream moves
+one line per cycle. A load stream and a store stream of any widths run at
+that rate together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Lines per group
+     - Share of the line rate carrying new data
+   * - Unit stride, line-aligned base
+     - W
+     - 100%
+   * - Unit stride, base not line-aligned
+     - W + 1
+     - W / (W + 1): 50% for 8-bit, 67% for 16-bit, 80% for 32-bit, 89% for
+       64-bit elements
+   * - Other strides
+     - at most 64, at least 8
+     - one request for every eight elements at most
+
+A short group costs one more empty cycle at the read port.
+
+A group's first word is valid at every lane's load port at most 11 cycles
+after the cycle in which its last line is taken at the read port, when no
+chaining read meets a buffer write in the same bank and the lanes are
+ready. A group that every lane holds is released at most two cycles later.
+
+These two figures are measured at the ports. A load group is complete in
+all lanes five cycles after its last line is taken (the end of its last
+buffer write), and its first word is valid two cycles after its release. So
+its load latency is the cycle of its first valid word at the slowest lane
+minus the cycle of its last line, and its release latency is that figure
+minus 7. With the lanes ready and no bank conflict the unit gives 8 and 1.

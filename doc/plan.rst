@@ -1,0 +1,399 @@
+Vector load-store unit: design plan
+===================================
+
+The vector load-store unit (VLSU) sits between one L2 slice and the eight
+arithmetic lanes of a vector core. It moves unit-stride and strided streams
+of 8-, 16-, 32- and 64-bit elements in groups of 64 elements, eight per
+lane, and moves one 64-byte line per cycle in each direction. It is built
+on ASAP7 at 900 MHz as one top level, ``vlsu``, with eight copies of one
+hardened lane partition, ``vlsu_lane``.
+
+This plan is the specification of the design, its floorplan and its
+clocking. What is seen at the ports and registers is given in the
+interface specification. Figures that rest on the SRAM macros' views are
+estimates, because those views are typical-only and abstract.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level, module and sign-off configuration
+     - ``vlsu``, ``signoff/vlsu.toml``
+   * - Lane partition, module and sign-off configuration
+     - ``vlsu_lane``, ``signoff/vlsu_lane.toml``
+   * - Lane instances, placed west to east
+     - ``u_lane0`` to ``u_lane7``
+   * - Core clock, 900 MHz (1.111 ns)
+     - ``clk``
+   * - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``clk``
+     - ``hclk``
+   * - Resets, active low, asserted asynchronously
+     - ``rst_n`` (core), ``hresetn`` (AHB)
+   * - Modes
+     - ``func`` and ``shift``
+   * - Range-tag table size
+     - ``TAG_ENTRIES``, accepted 12 to 24
+
+In ``shift`` the tester drives ``clk`` and ``hclk`` at 100 MHz, and
+``scan_en`` is high. There is no other test control and no clock mux.
+
+Data flow
+---------
+
+Software writes a stream's base, stride, width, count and kind into the
+AHB-Lite registers and starts it. The start crosses to the core clock by a
+four-phase handshake. The address generator walks the stream group by
+group.
+
+For a load stream, each group takes one of 64 load slots and its lines are
+requested from the L2 slice. Each returning line is registered at the read
+port and then in two broadcast registers beside it, one driving the four
+western lanes and one the four eastern lanes. Each lane picks its elements
+out of the line, packs them into 64-bit words and writes them into its load
+buffer at the group's slot. When every lane holds the group, the top's
+load select releases it, and the lanes send its words out of their load
+chaining ports.
+
+For a store stream, each group takes one of 16 store slots. The lanes take
+its words from their store chaining ports into their store buffers. When
+every lane holds the group and no older overlapping access is in flight,
+the top releases it for draining. The top then sends the group's lines to
+the lanes one per cycle. Each lane places its elements into the line with
+a byte mask, the eight lanes' lines are ORed together on their way to the
+middle of the strip, and the merged line goes to the write port.
+
+Units
+-----
+
+Top (``vlsu``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - AHB-Lite registers (``hclk``)
+     - Per-stream registers, start checks, status. Sends starts and clears
+       over the command crossing.
+   * - Command crossing
+     - Four-phase request and acknowledge with the payload held. Each half
+       is reset by either reset. Status levels come back through
+       synchronizers.
+   * - Stream table
+     - Four streams: configuration, program-order age, busy, group and
+       line position, pending range.
+   * - Address generator
+     - One read line and one drain line per cycle at most. Computes for
+       each line the elements that it carries. Keeps a descriptor FIFO of
+       32 outstanding reads per stream.
+   * - Slot pools
+     - 64 load slots and 16 store slots, allocated from free bitmaps by
+       leading-one detection, with per-stream reserves.
+   * - Range-tag table
+     - ``TAG_ENTRIES`` entries of {kind, stream, first byte, last byte,
+       outstanding count}, for the groups whose memory traffic is in
+       flight. One entry may cover up to eight consecutive lines of one
+       stream.
+   * - Group wakeup
+     - The registered all-lanes-hold vectors, the load select, the store
+       release per stream head and the oldest-first drain select.
+   * - Read path
+     - Read-port input register and the west and east broadcast
+       registers.
+   * - Write path
+     - Running OR of the lanes' placed lines at each drop point, the merge
+       register at the middle, the write queue.
+
+Lane (``vlsu_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Element select
+     - Two stages. Picks the lane's bytes out of each line and packs them
+       into 64-bit words, across the current line and the stream's partial
+       word (the two-line window).
+   * - Load buffer
+     - Two banks, each one ``fakeram_256x64``. Bank = slot bit 0, address
+       = {slot[5:1], word[2:0]}. A buffer write always wins the bank.
+   * - Load chaining port
+     - Per-stream ready. Interleaves groups of different streams word by
+       word and serves a new group's first word first.
+   * - Scoreboard slice
+     - One ``fakeram7_64x28`` with a record for each load slot, accessed at
+       most once per cycle.
+   * - Store chaining port and store buffer
+     - Per-stream ready. One ``fakeregfile_128x64`` holding the 16 store
+       slots of eight words.
+   * - Store placement
+     - Places the lane's elements of one line with their byte mask, from
+       a two-word window of the store buffer.
+
+Line descriptors
+----------------
+
+The address generator gives every line the elements that it carries: the
+index of the first element in the group, their number, the byte offset of
+the first one, the stride modulo 64 and the width. Element
+``first + j`` lies at byte ``(offset + j * stride) mod 64``. A unit-stride
+line carries every element of the group in the line, up to 64 / W. Any
+other stride carries at most eight consecutive elements, so each lane finds
+at most one element in it, and the generator needs only eight small adders
+to find them. A lane knows from ``first`` how many of its elements came
+before, so it keeps no element counter per stream.
+
+Read responses of one stream come back in order, so a FIFO of descriptors
+per stream describes each response. A response whose stream has an empty
+FIFO is stale: it is dropped and sets ``STALE``.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which a group's last line is taken at the read
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Step
+   * - 0
+     - top
+     - Read-port input register.
+   * - 1
+     - top
+     - West and east broadcast registers beside it.
+   * - 2
+     - lane
+     - Lane input register, after up to 430 um of wire.
+   * - 3
+     - lane
+     - Element select stage 1. The lane registers ``wk_ld_done`` here,
+       because the buffer write is never refused.
+   * - 4
+     - lane, top
+     - Element select stage 2. The top merges ``wk_ld_done`` into its
+       registered all-lanes-hold vector.
+   * - 5
+     - lane, top
+     - Load buffer write. The top's load select registers ``wk_ld_rel``.
+   * - 6
+     - lane
+     - Release at the lane's pins drives the first read address.
+   * - 7
+     - lane
+     - SRAM data (218 ps clock to output) into the chaining output
+       register.
+   * - 8
+     - port
+     - First word valid at every lane's load chaining port.
+
+This gives 8 cycles against the limit of 11, and a release one cycle
+after the group is complete. The wakeup loop runs from the lane's
+``wk_ld_done`` register (cycle 3) through the top's hold vector (cycle 4)
+and load select (cycle 5) back to the lane's buffer address (cycle 6). It
+has no spare stage, so extra stages for long wires go only before cycle 3
+or after the SRAM read. With 64-bit elements the reads of group N take
+cycles 6 to 13, and group N+2 starts writing the same bank in cycle 14.
+
+A short group can leave a lane with two words to write after its last
+line. The read port then leaves the next cycle empty, the lane writes the
+second word in it, and that group's ``wk_ld_done`` comes one cycle later.
+
+The store path is not bound by latency: store chaining port, store buffer,
+hold vector and release, drain line broadcast, store buffer read,
+placement, lane output register, running OR, merge register, write queue,
+write port. The lane's part of it takes a fixed four cycles from the drain
+line at its pins to the placed line at its output.
+
+Ordering
+--------
+
+Age between streams is program order, the order in which their starts were
+accepted. Each active stream keeps a pending range, the byte range of its
+groups that have not yet entered the range-tag table. A group depends on
+every overlapping table entry or pending range of an older stream, unless
+both are loads. It enters the table only when it has no dependency, and
+then waits on nothing. A load group enters with its first read and leaves
+when all its lines have arrived. A store group enters when every lane
+holds its data, is released, and leaves when all its writes are
+acknowledged. An older stream therefore never waits on a younger one in
+the unit.
+
+Stalls outside the unit can still couple two streams, through the lanes.
+Three rules keep them from deadlocking:
+
+- The chaining ports have a ready bit per stream, so a lane never holds
+  one stream's word in front of another's.
+- Each active load stream keeps four load slots in reserve, and each
+  active store stream one store slot. Slots are freed independently of
+  other streams.
+- A store stream that overlaps an older active load stream's unread range
+  more than 32 groups ahead is refused. Closer overlaps finish, because
+  the older load stream can run at least 52 groups (64 slots less the
+  reserves of three other streams) ahead of the lanes.
+
+The two Murphi models check these rules (see Verification).
+
+Floorplan
+---------
+
+The die is a rectangle of about 5:1. The eight lanes stand in one row
+along the south edge at R0, and the top's logic lies in a strip along the
+north edge. The strip's height is set by the wires that run along it.
+
+Strip height. At any cut across the strip, 512 read bits, 576 store bits
+(data and mask) and about 150 control bits run east to west, 1,238 wires.
+They use M4 and M6, with pitches of 0.048 and 0.064 um, which give
+20.8 + 15.6 = 36.5 tracks per micron. At 60% track use a cut needs
+1,238 / (0.6 x 36.5) = 57 um, so the strip is 60 um high. This holds only
+because both broadcast registers stand beside the read-port register and
+the merge is a running OR. A broadcast register out in the strip, or an
+OR of all eight lanes at the middle, would double the wires at some cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lane macros
+     - 2 x 702 + 281 + 88 = 1,773 um2
+   * - Lane standard cells (estimate, before synthesis)
+     - about 24,000 instances, about 3,100 um2
+   * - Lane core at 54% starting utilization
+     - (3,100 + 1,773) / 0.54 = about 9,000 um2, about 96 x 96 um
+   * - Lane north-edge pins
+     - about 1,300 (512 line in, 576 placed line out, control), on M5 and
+       M3
+   * - Channels between lanes
+     - 10 um (at most 12 um)
+   * - Strip
+     - 60 um over the full width
+   * - Die
+     - about 870 x 175 um (5.0:1), about 152,000 um2
+
+Starting utilization is the area of the standard cells after scan
+replacement plus the macros, over the lane's core area at the floorplan.
+
+Inside a lane, the four SRAMs stand along the west and east edges with
+their pin edges (M4, on each macro's left side) facing the lane's centre.
+The element select and the placement sit under the north edge, where the
+line enters and leaves. The chaining ports sit at the south edge. In the
+top, the read-port registers and the merge register sit at the middle of
+the strip under the memory pins. The wakeup sits at the middle, so that
+the farthest lane's ``wk_*`` pins are about 400 um away. The AHB registers
+and the crossing sit at the west end.
+
+Layers: the lanes route on M1 to M6, with their power pins on M6. The top
+routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+Power. Static IR drop is shared as 2.4% for the top (bumps to the lane
+pins) and 0.6% for the lane (its pins to its cells), 3% in all. The IR run
+takes 3 mW per ``fakeram_256x64``, 2 mW per ``fakeregfile_128x64`` and
+1 mW per ``fakeram7_64x28``.
+
+Clocks, resets and test
+-----------------------
+
+The top builds one tree for ``clk`` from the west edge along the strip. It
+feeds each lane's ``clk`` pin at the middle of the lane's north edge and
+the top's own registers. Each lane's tree is balanced inside the lane, and
+the top balances the lanes' pins against its own registers with the
+latency that the lane views give. The ``hclk`` tree stays at the west end.
+Flat timing across the hierarchy is checked by a script of the project's
+own.
+
+Each reset is synchronized in its own domain and then used synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Only the reset
+synchronizers' flops are non-scan. The top registers the synchronized core
+reset once more beside each lane and sends it as ``lane_rst_n``. Every
+``valid`` and ``ready`` output of the memory and chaining ports is gated by
+the raw ``rst_n``, so no port takes a transfer from the first instant of a
+reset.
+
+Scan chains stay within one clock domain and hold at most 600 flops each,
+at both levels. No chain ends on a synchronizer's first stage. The clock
+gates are ICG cells behind a wrapper, and ``scan_en`` drives their test
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` / ``scan_out`` bits
+   * - Lane i, six chains
+     - ``6i+5`` to ``6i``
+   * - Top, core clock, twelve chains
+     - 59 to 48
+   * - Top, AHB clock, two chains
+     - 61 to 60
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup
+     - SS, 0.63 V, 100 C, with 5% OCV and 30 ps uncertainty, every mode
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+   * - Memory ports
+     - 450 ps input and output delay, driver BUFx4, 10 fF load
+   * - Chaining ports
+     - 390 ps, driver BUFx4, 5 fF load
+   * - AHB-Lite ports
+     - 1.25 ns on ``hclk``
+   * - Other ports in ``func``, every port in ``shift``
+     - driver BUFx4, 10 fF; in ``shift`` 3.0 ns input and output delay
+   * - SLVT
+     - at most 25% of the cells at each level
+   * - Static IR drop
+     - 2.4% top, 0.6% lane
+
+Size
+----
+
+The planned size is 8 x 24,000 + 18,000 = 210,000 placed instances,
+counted after routing as sign-off's ``placed_cells`` without taps and fill.
+Repeaters, hold buffers and the clock trees add about 5%, so the first
+synthesis aims at about 200,000.
+
+Verification
+------------
+
+A Python reference model (``model/vlsu_model.py``) gives the line requests,
+packing, write masks, ordering and rates that this specification states.
+Two Murphi models check the ordering, one of the messages and one of the
+range-tag and wakeup pipeline, cycle by cycle. ``make model`` runs them.
+
+The self-checking top-level testbench drives the AHB registers, a memory
+model that reorders responses between streams, and lane models on the
+chaining ports. Its sustained workload prints the figures that the limits
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``FIGURE read_line_pct N``
+     - Lines taken at the read port per cycle, times 100, rounded down,
+       over a 1,024-cycle window of line-aligned unit-stride loads and
+       stores running together with the memory and lanes always ready, the
+       lowest of four windows (8, 16, 32 and 64 bits).
+   * - ``FIGURE write_line_pct N``
+     - The same for the write port.
+   * - ``FIGURE load_latency_cycles N``
+     - The largest load latency over the groups of those windows.
+   * - ``FIGURE release_latency_cycles N``
+     - The largest release latency over the same groups.
