@@ -1,0 +1,77 @@
+# ASAP7 views and rules
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+set kit_sram_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the technology, the cells of every Vt and the SRAMs
+proc read_kit_lef {} {
+    global kit kit_sram_masters
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $kit_sram_masters {
+        read_lef $kit/lef/$master.lef
+    }
+}
+
+# Read the slow corner; the SRAMs have one typical view only
+proc read_kit_liberty {} {
+    global kit kit_sram_masters
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+        }
+    }
+    foreach master $kit_sram_masters {
+        read_liberty $kit/lib/NLDM/$master.lib
+    }
+}
+
+# Set wire parasitics, routing layers and the cells that repair may use
+proc set_kit_rules {top_layer} {
+    global kit
+    source $kit/setRC.tcl
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+}
+
+# Open the database of an earlier stage with its constraints
+proc open_stage {build stage sdc top_layer {libraries {}}} {
+    read_kit_liberty
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_db $build/$stage.odb
+    read_sdc $sdc
+    set_kit_rules $top_layer
+}
+
+# Save a stage as a database and as DEF
+proc save_stage {build stage} {
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# Stop on unclocked registers, loops and unconstrained endpoints
+# check_setup counts an end that only a set_max_delay bounds as unconstrained, so those named are let pass.
+proc check_constraints {report {bounded {}}} {
+    if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+        error "the constraints leave registers unclocked or loops open"
+    }
+    check_setup -verbose -unconstrained_endpoints > $report
+    set open {}
+    foreach line [split [read [set file [open $report]]] "\n"] {
+        if {![regexp {^  (\S+)$} $line -> pin]} continue
+        set known 0
+        foreach pattern $bounded {
+            if {[string match $pattern $pin]} { set known 1 }
+        }
+        if {!$known} { lappend open $pin }
+    }
+    close $file
+    if {[llength $open] > 0} {
+        error "[llength $open] unconstrained endpoints, such as [lindex $open 0] (see $report)"
+    }
+}

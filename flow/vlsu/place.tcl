@@ -1,0 +1,61 @@
+# Top placement
+
+source flow/vlsu/setup.tcl
+open_stage $build pdn $sdc $top_layer $lane_libraries
+set reports $build/reports
+file mkdir $reports
+
+# Spread the cells once, so that the chains can follow their places
+# The top's cells fill a ninth of its core. A low density with routability keeps the line, drain and write
+# queue logic from piling up by the memory pins, where global routing otherwise ran at 500% of capacity.
+set density 0.33
+global_placement -density $density
+
+# Stitch 12 core chains on clk and 2 AHB chains on hclk by location
+proc scan_ports {first count} {
+    set ports {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lappend ports "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    return $ports
+}
+set core_ports [scan_ports 48 12]
+set ahb_ports [scan_ports 60 2]
+scan_stitch clk [dict keys $core_ports] [dict values $core_ports] 600
+scan_stitch hclk [dict keys $ahb_ports] [dict values $ahb_ports] 600
+
+# Bring each lane's six chains out beside its scan inputs
+for {set index 0} {$index < 8} {incr index} {
+    scan_join_partition u_lane$index 6 [expr {6 * $index}]
+}
+
+# Place again with the chains and timing
+global_placement -density $density -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+
+# Buffer every port, then repair slew, load and fanout, scan_en's tree among them, then setup
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report timing at SS
+report_worst_slack -max > $reports/place_wns.txt
+report_tns >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 5 > $reports/place_paths.txt
+report_checks -path_delay max -to [get_pins u_lane*/ln_*] > $reports/place_line.txt
+report_checks -path_delay max -to [get_pins u_lane*/wk_ld_rel*] > $reports/place_wakeup.txt
+report_checks -path_delay max -through [get_pins {u_lane*/wk_ld_done* u_lane*/wk_ld_free* u_lane*/wk_st_done*}] >> $reports/place_wakeup.txt
+report_checks -path_delay max -to [get_pins {u_lane*/dr_valid u_lane*/dr_slot* u_lane*/dr_first* u_lane*/dr_count* u_lane*/dr_offset* u_lane*/dr_stride* u_lane*/dr_width* u_lane*/dr_last}] > $reports/place_drain.txt
+report_checks -path_delay max -through [get_pins {u_lane*/dr_data* u_lane*/dr_mask*}] >> $reports/place_drain.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_cell_usage > $reports/place_cells.txt
+
+# Stop on unconstrained endpoints
+check_constraints $reports/place_unconstrained.txt {u_lane*/rst_n}
+
+save_stage $build place
