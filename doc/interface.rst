@@ -469,11 +469,12 @@ one inside the unit.
 A store stream may take its data from a load stream through the lanes, as
 in an in-place update or ``y = f(x)`` over overlapping arrays. The unit
 refuses (CODE 6) a store start whose range overlaps the unread range of an
-older active load stream when the store's base lies more than 32 groups
-(``2048 * |stride|`` bytes of the load stream) ahead of the load stream's
+older active load stream when the store's base lies more than 4 groups
+(``256 * |stride|`` bytes of the load stream) ahead of the load stream's
 next unread group, in the load's direction. Closer overlaps always finish,
-because the unit buffers up to 32 groups of the load stream beyond the
-lanes' position.
+because every stream can always take four load slots and one store slot,
+whatever the other streams hold. A copy to a lower address, an in-place
+update and a copy up to 4 groups higher are therefore always accepted.
 
 Within one stream, groups are issued, released and written in order. The
 elements of a load stream with stride 0 all read the same bytes.
@@ -505,14 +506,20 @@ Reset
 The memory must drop every outstanding request of this unit when
 ``rst_n`` goes low, and must not answer it after the reset. A read response
 that still arrives for a stream with no outstanding request is dropped and
-sets ``STALE``. An access in the first cycle after either reset ends is
-served normally.
+sets ``STALE``, and so does a write response for a stream with no
+outstanding write. ``STALE`` is a diagnostic only: a response that arrives
+after the stream has been started again cannot be told from a new one, so
+the memory's drop rule is what keeps the data right. An access in the first
+cycle after either reset ends is served normally.
 
 Rates and latency
 -----------------
 
-With the memory and the lanes always ready and a memory latency of at most
-24 cycles from request to response, a line-aligned unit-stride stream moves
+A line-aligned unit-stride stream is one whose groups each start on a line
+boundary at their lowest byte: a base that is a multiple of 64 for an
+ascending stream, and a base of ``64k - W`` for a descending one. With the
+memory and the lanes always ready and a memory latency of at most 24 cycles
+from request to response, such a stream moves
 one line per cycle. A load stream and a store stream of any widths run at
 that rate together.
 
@@ -522,10 +529,10 @@ that rate together.
    * - Stream
      - Lines per group
      - Share of the line rate carrying new data
-   * - Unit stride, line-aligned base
+   * - Unit stride, each group's lowest byte line-aligned
      - W
      - 100%
-   * - Unit stride, base not line-aligned
+   * - Unit stride, lowest byte not line-aligned
      - W + 1
      - W / (W + 1): 50% for 8-bit, 67% for 16-bit, 80% for 32-bit, 89% for
        64-bit elements

@@ -232,13 +232,17 @@ Three rules keep them from deadlocking:
 
 - The chaining ports have a ready bit per stream, so a lane never holds
   one stream's word in front of another's.
-- Each active load stream keeps four load slots in reserve, and each
-  active store stream one store slot. Slots are freed independently of
-  other streams.
+- Every stream number keeps four load slots and one store slot in
+  reserve, whether it is running or not, so one stream holds at most 52
+  load slots and 13 store slots. Slots are freed independently of other
+  streams. Reserving only for running streams deadlocks when a stream
+  starts after another has taken every slot and the lanes want the new
+  one first (found by the pipeline model).
 - A store stream that overlaps an older active load stream's unread range
-  more than 32 groups ahead is refused. Closer overlaps finish, because
-  the older load stream can run at least 52 groups (64 slots less the
-  reserves of three other streams) ahead of the lanes.
+  more than 4 groups ahead is refused. Closer overlaps finish: the load
+  stream can always read four groups ahead of the lanes, and the store
+  stream can always buffer one group, so the store's oldest waiting group
+  never needs a load group further ahead than that.
 
 The two Murphi models check these rules (see Verification).
 

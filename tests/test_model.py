@@ -122,11 +122,11 @@ class Refusal(unittest.TestCase):
                                      core_in_reset=case.get("core_in_reset", False), older_loads=older)
                 self.assertEqual(code, case["code"])
 
-    def test_ahead_limit_is_32_groups_of_the_load_stride(self):
+    def test_ahead_limit_is_4_groups_of_the_load_stride(self):
         for stride in (1, 4, -8):
             width = abs(stride)
             load = Stream(1, LOAD, 1 << 24, stride, width, 64 * 100)
-            limit = 32 * 64 * abs(stride)
+            limit = 4 * 64 * abs(stride)
             for extra, code in ((0, model.ACCEPTED), (width, model.STORE_TOO_FAR_AHEAD)):
                 base = load.base + (limit + extra) * (1 if stride > 0 else -1)
                 store = Stream(0, STORE, base, width, width, 64)
