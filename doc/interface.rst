@@ -33,7 +33,9 @@ Clocks and resets
      - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
    * - ``hresetn``
      - in
-     - AHB reset, active low, asserted asynchronously.
+     - AHB reset, active low, released synchronously to ``hclk`` as AHB-Lite
+       requires. The unit samples it on the rising edge of ``hclk``, so
+       ``hclk`` must run for at least one cycle while it is low.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is high.
 
@@ -152,7 +154,8 @@ Memory write port
    * - ``mem_wr_req_tag``
      - out
      - 14
-     - {stream[1:0], 2'b00, slot[3:0], line[5:0]}.
+     - Stream in bits 13:12. Bits 11:0 differ from those of every other
+       outstanding write of the unit.
    * - ``mem_wr_rsp_valid``
      - in
      - 1
@@ -166,7 +169,9 @@ Memory write port
      - 14
      - The tag of the acknowledged request.
 
-Write responses may return in any order. The memory must acknowledge a
+Write responses may return in any order. A write tag is free again once
+its response has been taken, so the memory can use the whole tag as a key.
+The memory must acknowledge a
 write only once a later read of the same bytes returns the new data. A
 write request carries the elements of one group that lie in one line, with
 the same rule as for reads, and only the bytes of those elements are
@@ -325,6 +330,35 @@ address with ``haddr[1:0]`` not zero, ends with the two-cycle ERROR response
 and changes nothing. A write to ``CONTROL`` while the command crossing is
 busy is held with ``hreadyout`` low until the crossing is free. Every other
 access ends with no wait state.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable. Low in functional mode. It also enables every clock
+       gate.
+   * - ``scan_in``
+     - in
+     - 70
+     - Chain inputs. Bits ``6i+5:6i`` are lane i's six chains, bits 67:48
+       the top's core-clock chains and bits 69:68 its AHB-clock chains.
+   * - ``scan_out``
+     - out
+     - 70
+     - Chain outputs, numbered as ``scan_in``.
+
+Chains are stitched after placement. Each holds at most 600 flops of one
+clock domain. Their order is given by the scan definition written with the
+netlist.
 
 Registers
 ---------
@@ -553,3 +587,98 @@ buffer write), and its first word is valid two cycles after its release. So
 its load latency is the cycle of its first valid word at the slowest lane
 minus the cycle of its last line, and its release latency is that figure
 minus 7. With the lanes ready and no bank conflict the unit gives 8 and 1.
+
+Lane partition ports
+--------------------
+
+Each lane instance ``u_laneI`` of ``vlsu_lane`` sees these ports. They are
+internal to the unit and given here for the partition's own sign-off. All
+are sampled on the rising edge of ``clk``. The slot numbers are those of
+the load slots (0 to 63) and store slots (0 to 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 6, 6
+     - Core clock and the lane's six scan chains.
+   * - ``rst_n``
+     - in
+     - 1
+     - Raw core reset. It gates the lane's chaining ``valid`` and
+       ``ready`` outputs.
+   * - ``lane_rst_n``
+     - in
+     - 1
+     - Core reset, registered beside the lane. Resets the lane's state.
+   * - ``lane_id``
+     - in
+     - 3
+     - The lane's number, tied at the top.
+   * - ``ln_valid``, ``ln_data``
+     - in
+     - 1, 512
+     - A read line from the west or east broadcast register.
+   * - ``ln_stream``, ``ln_slot``
+     - in
+     - 2, 6
+     - Stream and load slot of the line's group.
+   * - ``ln_first``, ``ln_count``, ``ln_offset``, ``ln_stride``,
+       ``ln_width``
+     - in
+     - 6, 7, 6, 6, 2
+     - The line's element descriptor (see the plan, line descriptors).
+   * - ``ln_last``
+     - in
+     - 1
+     - The group's last line.
+   * - ``wk_ld_done``, ``wk_ld_done_slot``
+     - out
+     - 1, 6
+     - The lane holds every word of the load slot's group.
+   * - ``wk_ld_rel``, ``wk_ld_rel_slot``, ``wk_ld_rel_stream``
+     - in
+     - 1, 6, 2
+     - Release of a load group for chaining.
+   * - ``wk_ld_free``, ``wk_ld_free_slot``
+     - out
+     - 1, 6
+     - The lane has sent the last word of the slot's group.
+   * - ``st_alloc``, ``st_alloc_slot``, ``st_alloc_stream``,
+       ``st_alloc_count``, ``st_alloc_width``
+     - in
+     - 1, 4, 2, 7, 2
+     - A store slot is given to the next group of a store stream, with the
+       group's element count and width.
+   * - ``wk_st_done``, ``wk_st_done_slot``
+     - out
+     - 1, 4
+     - The lane holds every word of the store slot's group.
+   * - ``st_last_err``, ``st_last_err_stream``
+     - out
+     - 1, 2
+     - A store word arrived with ``chn_st_last`` in the wrong place.
+   * - ``dr_valid``, ``dr_slot``
+     - in
+     - 1, 4
+     - Drain of one line of a store slot's group.
+   * - ``dr_first``, ``dr_count``, ``dr_offset``, ``dr_stride``,
+       ``dr_width``, ``dr_last``
+     - in
+     - 6, 7, 6, 6, 2, 1
+     - The drain line's element descriptor, and its last line.
+   * - ``dr_data``, ``dr_mask``
+     - out
+     - 512, 64
+     - The lane's elements placed in the line, with their byte mask, four
+       cycles after the drain line reaches the lane. Zero elsewhere.
+   * - ``chn_ld_*``, ``chn_st_*``
+     - as the unit's
+     - 1 lane's share
+     - The lane's load and store chaining ports (bits of lane i above).
+

@@ -31,8 +31,9 @@ Levels and names
      - ``clk``
    * - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``clk``
      - ``hclk``
-   * - Resets, active low, asserted asynchronously
-     - ``rst_n`` (core), ``hresetn`` (AHB)
+   * - Resets, active low
+     - ``rst_n`` (core, asserted asynchronously), ``hresetn`` (AHB,
+       synchronous to ``hclk``)
    * - Modes
      - ``func`` and ``shift``
    * - Range-tag table size
@@ -314,8 +315,11 @@ latency that the lane views give. The ``hclk`` tree stays at the west end.
 Flat timing across the hierarchy is checked by a script of the project's
 own.
 
-Each reset is synchronized in its own domain and then used synchronously,
-because no ASAP7 scan flop has an asynchronous reset. Only the reset
+The core reset is synchronized in its own domain and then used
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+``hresetn`` is already synchronous to ``hclk`` (AHB-Lite releases it on a
+clock edge), so it is timed as an ``hclk`` input with the AHB budget and
+used directly. Only the reset
 synchronizers' flops are non-scan. The top registers the synchronized core
 reset once more beside each lane and sends it as ``lane_rst_n``. Every
 ``valid`` and ``ready`` output of the memory and chaining ports is gated by
@@ -334,10 +338,10 @@ enable.
      - ``scan_in`` / ``scan_out`` bits
    * - Lane i, six chains
      - ``6i+5`` to ``6i``
-   * - Top, core clock, twelve chains
-     - 59 to 48
+   * - Top, core clock, twenty chains
+     - 67 to 48
    * - Top, AHB clock, two chains
-     - 61 to 60
+     - 69 to 68
 
 Budgets
 -------
