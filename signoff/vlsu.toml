@@ -1,0 +1,35 @@
+# Top level: implementation settings
+include = "signoff/vlsu.limits.toml"
+design = "designs/vlsu.json"
+
+[files]
+synth = "build/vlsu/synth/synth.v"
+def = "build/vlsu/final.def"
+gds = "build/vlsu/final.gds"
+
+# Hardened lane partition
+[[macro]]
+name = "vlsu_lane"
+lef = "build/vlsu_lane/views/vlsu_lane.lef"
+gds = "build/vlsu_lane/final.gds"
+lib = { slow = "build/vlsu_lane/views/vlsu_lane_slow.lib", fast = "build/vlsu_lane/views/vlsu_lane_fast.lib" }
+
+# Memories inside the lanes
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
