@@ -158,7 +158,7 @@ Second round
        group waits for a load group further ahead than the buffers hold.
      - high
      - A store start that overlaps an older active load stream's unread
-       range more than 32 groups ahead is refused (CODE 6). The
+       range more than four groups ahead is refused (CODE 6). The
        specification states the distance.
      - ``overlap`` run (one copy within the distance, one beyond).
    * - S5

@@ -465,7 +465,9 @@ that was refused is not busy.
 
 ``LAST_ERR`` is kept in the core domain and is cleared when the stream
 next starts. ``STALE`` is set in the core domain when a read response is
-dropped because its stream has no outstanding request. Writing 1 to
+dropped because its stream has no outstanding request, or a write response
+because its tag is not outstanding. A core reset clears it, and a response
+taken in the cycles after ``rst_n`` rises sets it again. Writing 1 to
 ``CLEAR`` sends a command that clears ``STALE``. It is held, like a start,
 while the crossing is busy, and ends with an ERROR response while the core
 is in reset.
@@ -533,15 +535,16 @@ Reset
    * - ``hresetn`` low
      - Running streams go on to the end. A start whose request had reached
        the core side before the reset is carried out; any other is lost.
-     - ``hreadyout`` is high, no transfer is taken, and every register is
-       cleared. ``BUSY`` shows the core's streams again about three
-       ``hclk`` cycles after the reset ends.
+     - From the first rising edge of ``hclk`` at which ``hresetn`` is low,
+       ``hreadyout`` is high, ``hresp`` is OKAY, no transfer is taken, and
+       every register is cleared. ``BUSY`` shows the core's streams from
+       the first access after the reset ends.
 
 The memory must drop every outstanding request of this unit when
 ``rst_n`` goes low, and must not answer it after the reset. A read response
 that still arrives for a stream with no outstanding request is dropped and
-sets ``STALE``, and so does a write response for a stream with no
-outstanding write. ``STALE`` is a diagnostic only: a response that arrives
+sets ``STALE``, and so does a write response whose tag is not
+outstanding. ``STALE`` is a diagnostic only: a response that arrives
 after the stream has been started again cannot be told from a new one, so
 the memory's drop rule is what keeps the data right. An access in the first
 cycle after either reset ends is served normally.
