@@ -15,7 +15,7 @@ package vlsu_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 6;
-  localparam int TOP_CORE_SCAN_CHAINS = 12;
+  localparam int TOP_CORE_SCAN_CHAINS = 20;
   localparam int TOP_AHB_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_AHB_SCAN_CHAINS;
 
