@@ -36,10 +36,13 @@ set_design_rules -same_polarity
 # Steer the Vt mix towards RVT and LVT
 set_layout_estimate -figures {leak_price 0.10}
 
-# Read the design
-set box_options {}
-foreach box $boxes { lappend box_options -blackbox $box }
-read_rtl -top $top {*}$box_options {*}$sources
+# Read the design, with any parameters of the top given in SYNTH_PARAMETERS (NAME=VALUE ...)
+set read_options {}
+foreach box $boxes { lappend read_options -blackbox $box }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) { lappend read_options -parameter $parameter }
+}
+read_rtl -top $top {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
