@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed level against the targets of the specification."""
+"""Floorplan and scan check of a placed level."""
 
 import argparse
 import collections
@@ -9,6 +9,7 @@ import sys
 import tomllib
 
 KIT_LEF = "platforms/asap7/lef"
+TECH_LEF = "asap7_tech_1x_201209.lef"
 SRAMS = ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x28")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SINGLE_INPUT = ("BUF", "INV", "HB")
@@ -27,16 +28,14 @@ TARGETS = {
     },
     "vlsu": {
         "aspect": (4.5, 5.5),
+        "keep_out_um": (1.08, 4.32),
         "channel_um": 12.0,
         "strip_um": (55.0, 70.0),
         "north": ["mem_*"],
         "north_middle": (0.25, 0.75),
         "south": ["chn_*"],
         "west": ["ahb_*", "clk", "hclk", "rst_n", "hresetn", "scan_*"],
-        "chains": {
-            "clk": [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(48, 60)],
-            "hclk": [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(60, 62)],
-        },
+        "chains": None,
         "lane_chains": [(lane, chain) for lane in range(8) for chain in range(6)],
         "max_chain": 600,
     },
@@ -58,8 +57,9 @@ def matches(name, patterns):
 
 
 def read_lef(paths):
-    """Size in um and pin directions of every macro in the LEF files."""
+    """Size in um, pin directions and signal pin shapes of every macro in the LEF files."""
     masters = {}
+    shapes = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -67,7 +67,27 @@ def read_lef(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", block.group(2))
             pins = dict(re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", block.group(2)))
             masters[block.group(1)] = (float(size.group(1)), float(size.group(2)), pins)
-    return masters
+            found = []
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", block.group(2), re.MULTILINE | re.DOTALL):
+                if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                    continue
+                for port in re.finditer(r"PORT(.*?)END", pin.group(2), re.DOTALL):
+                    layer = None
+                    for line in port.group(1).splitlines():
+                        words = line.split()
+                        if words[:1] == ["LAYER"]:
+                            layer = words[1]
+                        elif words[:1] == ["RECT"] and layer:
+                            found.append((pin.group(1), layer, tuple(float(v) for v in words[1:5])))
+            shapes[block.group(1)] = found
+    return masters, shapes
+
+
+def read_layer_directions(path):
+    """Preferred direction of each routing layer in the technology LEF."""
+    with open(path) as handle:
+        text = handle.read()
+    return dict(re.findall(r"^LAYER (\S+)\s+TYPE ROUTING.*?DIRECTION (\w+)", text, re.MULTILINE | re.DOTALL))
 
 
 def read_def(path):
@@ -80,6 +100,8 @@ def read_def(path):
     rows = [(int(x) * scale, int(y) * scale, int(n), int(step) * scale)
             for x, y, n, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.MULTILINE)]
     design["rows"] = rows
+    design["tracks"] = {(layer, axis): (int(start), int(step))
+                        for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.MULTILINE)}
 
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     comps = {}
@@ -160,6 +182,52 @@ def check_utilization(design, masters, target, failures, label):
         print(f"check_layout: note {label} utilization {100 * share:.1f}%")
 
 
+def placed_pin_centres(comp, masters, shapes):
+    """Centres in um of a placed macro's signal pin shapes, by layer."""
+    master, x, y, orient = comp
+    width, height, _ = masters[master]
+    for pin, layer, (x0, y0, x1, y1) in shapes.get(master, []):
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        if orient in ("FN", "S"):
+            cx = width - cx
+        if orient in ("FS", "S"):
+            cy = height - cy
+        yield pin, layer, x + cx, y + cy
+
+
+def check_macros(design, masters, shapes, directions, blocks, failures):
+    """Macros inside the core, apart, on the site grid and with their pins on the routing tracks."""
+    core = core_box(design)
+    site = min(r[3] for r in design["rows"])
+    units = design["units"]
+    placed = sorted((n, c) for n, c in design["components"].items() if c[0] in blocks)
+    boxes = {n: cell_box(c, masters) for n, c in placed}
+
+    outside = [n for n, b in boxes.items()
+               if b[0] < core[0] - 1e-3 or b[1] < core[1] - 1e-3 or b[2] > core[2] + 1e-3 or b[3] > core[3] + 1e-3]
+    failures.check(not outside, f"{len(placed)} macros inside the core ({len(outside)} outside{': ' + outside[0] if outside else ''})")
+
+    overlaps = [f"{a} and {b}" for i, (a, box) in enumerate(boxes.items()) for b, other in list(boxes.items())[i + 1:]
+                if box[0] < other[2] - 1e-3 and other[0] < box[2] - 1e-3 and box[1] < other[3] - 1e-3 and other[1] < box[3] - 1e-3]
+    failures.check(not overlaps, f"no macros overlap ({len(overlaps)} pairs{': ' + overlaps[0] if overlaps else ''})")
+
+    off_site = [n for n, c in placed if round((c[1] - core[0]) * units) % round(site * units)]
+    failures.check(not off_site, f"macros on the {site} um site grid ({len(off_site)} off{': ' + off_site[0] if off_site else ''})")
+
+    off_track = []
+    for name, comp in placed:
+        if comp[3] not in ("N", "FN", "S", "FS"):
+            off_track.append(f"{name} turned {comp[3]}")
+            continue
+        for pin, layer, cx, cy in placed_pin_centres(comp, masters, shapes):
+            axis = "Y" if directions.get(layer) == "HORIZONTAL" else "X"
+            start, step = design["tracks"].get((layer, axis), (None, None))
+            position = round((cy if axis == "Y" else cx) * units)
+            if start is None or (position - start) % step:
+                off_track.append(f"{name}/{pin} on {layer}")
+    failures.check(not off_track, f"macro pins on the routing tracks ({len(off_track)} off{': ' + off_track[0] if off_track else ''})")
+
+
 def check_sram_floorplan(design, masters, targets, failures):
     core = core_box(design)
     srams = {n: c for n, c in design["components"].items() if c[0] in SRAMS}
@@ -205,6 +273,18 @@ def check_top_floorplan(design, masters, targets, failures):
     if gaps:
         failures.check(max(gaps) <= targets["channel_um"] and min(gaps) >= 0,
                        f"channels {min(gaps):.2f} to {max(gaps):.2f} um (at most {targets['channel_um']})")
+    halo_x, halo_y = targets["keep_out_um"]
+    intruders = []
+    for name, comp in design["components"].items():
+        if comp[0] == "vlsu_lane" or comp[0].startswith(PHYSICAL):
+            continue
+        box = cell_box(comp, masters)
+        for lane in boxes:
+            if box[0] < lane[2] + halo_x - 1e-3 and box[2] > lane[0] - halo_x + 1e-3 and \
+               box[1] < lane[3] + halo_y - 1e-3 and box[3] > lane[1] - halo_y + 1e-3:
+                intruders.append(name)
+    failures.check(not intruders, f"no cell within {halo_x} um beside or {halo_y} um above and below a lane"
+                                  f" ({len(intruders)} found{': ' + intruders[0] if intruders else ''})")
     if boxes:
         failures.check(min(b[1] for b in boxes) - die[1] < 0.25 * height, "lanes along the south edge")
         strip = die[3] - max(b[3] for b in boxes)
@@ -366,8 +446,9 @@ def main():
     kit = os.path.join(os.environ["FLOW_HOME"], KIT_LEF)
     lefs = [os.path.join(kit, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(kit, f"{sram}.lef") for sram in SRAMS] + args.lef
-    print(f"check_layout: reading {len(lefs)} LEF files")
-    masters = read_lef(lefs)
+    print(f"check_layout: reading {len(lefs) + 1} LEF files")
+    masters, shapes = read_lef(lefs)
+    directions = read_layer_directions(os.path.join(kit, TECH_LEF))
 
     with open(f"signoff/{args.block}.limits.toml", "rb") as handle:
         routing = tomllib.load(handle)["routing"]
@@ -383,11 +464,19 @@ def main():
     check_utilization(design, masters, None, failures, "placed")
 
     if args.block == "vlsu_lane":
+        check_macros(design, masters, shapes, directions, SRAMS, failures)
         check_sram_floorplan(design, masters, targets, failures)
     else:
+        check_macros(design, masters, shapes, directions, ("vlsu_lane",), failures)
         check_top_floorplan(design, masters, targets, failures)
     check_pins(design, targets, routing["top_layer"], routing["top_supply_layer"], failures)
     check_layers(design, routing["top_layer"], routing["top_supply_layer"], failures)
+    if targets["chains"] is None:
+        count = sum(1 for name in design["pins"] if name.startswith("scan_in["))
+        targets["chains"] = {
+            "clk": [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(48, count - 2)],
+            "hclk": [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(count - 2, count)],
+        }
     check_chains(design, masters, targets, failures)
 
     print(f"check_layout: {'PASS' if failures.count == 0 else 'FAIL'} {args.block}, {failures.count} failed")

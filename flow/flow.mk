@@ -8,13 +8,22 @@ export FLOW_THREADS := 8
 
 LANE := build/vlsu_lane
 TOP := build/vlsu
+EARLY := build/signoff-early
+SIGNOFF_CONFIG ?= signoff
+PICTURES := build/pictures
+
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(firstword $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))) \
+    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(KIT_NLDM)/$(macro).lib)
 
 LANE_RTL := rtl/vlsu_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/lane/*.sv))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check
-.PHONY: top-synth top-floorplan top-pdn top-place top-check flow-clean FORCE
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-equiv lane-check lane-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early
+.PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite the stamp only when the hash of the prerequisites changes
@@ -26,12 +35,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run one stage script of the router in a block's build folder, keeping its log
+# Run one stage script of the router in a block's build folder, keeping its log, with any settings given
 # A stage fails when its script stops, or when a constraint matched nothing.
 define route_stage
 	@mkdir -p $(1)/logs
 	@echo "$(notdir $(1)): $(3)"
-	@$(PNR_RUN) $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
+	@$(4) $(PNR_RUN) $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
 	@! grep -E '$(PNR_FATAL)' $(1)/logs/$(3).log
 endef
 
@@ -63,17 +72,31 @@ $(LANE)/pdn.stamp: flow/vlsu_lane/pdn.tcl $(LANE_COMMON) $(LANE)/floorplan.odb F
 	$(stamp)
 $(LANE)/place.stamp: flow/vlsu_lane/place.tcl $(LANE_COMMON) $(LANE)/pdn.odb FORCE
 	$(stamp)
-$(LANE)/views.stamp: flow/vlsu_lane/views.tcl $(LANE_COMMON) $(LANE)/place.odb FORCE
+$(LANE)/views.stamp: flow/vlsu_lane/views.tcl flow/vlsu_lane/views_corner.tcl $(LANE_COMMON) $(LANE)/place.odb FORCE
 	$(stamp)
 
 $(LANE)/%.odb: $(LANE)/%.stamp
 	$(call route_stage,$(LANE),flow/vlsu_lane/$*.tcl,$*)
 $(LANE)/views/vlsu_lane.lef: $(LANE)/views.stamp
 	$(call route_stage,$(LANE),flow/vlsu_lane/views.tcl,views)
+	$(call route_stage,$(LANE),flow/vlsu_lane/views_corner.tcl,views_typical,VIEW_CORNER=TT)
+	$(call route_stage,$(LANE),flow/vlsu_lane/views_corner.tcl,views_fast,VIEW_CORNER=FF)
+$(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib: \
+    $(LANE)/views/vlsu_lane.lef ;
 
 lane-check: $(LANE)/place.odb
 	python3 flow/vt_share.py $(LANE)/place.def
 	python3 flow/check_layout.py vlsu_lane $(LANE)/place.def --floorplan $(LANE)/floorplan.def
+
+# Lane equivalence of the placed netlist to the RTL
+lane-equiv: $(LANE)/equiv/passed
+
+$(LANE)/equiv/passed: $(LANE)/place.odb
+	$(call equiv_run,$(LANE)/equiv,vlsu_lane,$(LANE)/place.v,$(LANE)/synth/stages,clk,$(LANE_RTL))
+
+# Lane constraints and taps before routing
+lane-early: $(LANE)/place.odb
+	signoff run $(SIGNOFF_CONFIG)/vlsu_lane.toml --early $(LANE)/place.def --out $(EARLY)/vlsu_lane
 
 # Top synthesis, with the lane as a black box
 TOP_SDC := constraints/vlsu.func.sdc constraints/vlsu.common.sdc
@@ -95,7 +118,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 
-TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef
+TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef $(LANE)/views/vlsu_lane_slow.lib
 $(TOP)/floorplan.stamp: flow/vlsu/floorplan.tcl $(TOP_COMMON) $(TOP)/synth/synth.v FORCE
 	$(stamp)
 $(TOP)/pdn.stamp: flow/vlsu/pdn.tcl $(TOP_COMMON) $(TOP)/floorplan.odb FORCE
@@ -109,6 +132,44 @@ $(TOP)/%.odb: $(TOP)/%.stamp
 top-check: $(TOP)/place.odb
 	python3 flow/vt_share.py $(TOP)/place.def
 	python3 flow/check_layout.py vlsu $(TOP)/place.def --lef $(LANE)/views/vlsu_lane.lef
+
+# Top constraints on the synthesized netlist, with the lanes' timing views
+top-early: $(TOP)/synth/synth.v
+	signoff run $(SIGNOFF_CONFIG)/vlsu.toml --early $(TOP)/synth/synth.v --out $(EARLY)/vlsu
+
+# Damage copies of the placed lane and see the layout check refuse each
+# One copy turns the west load buffer bank to face the edge, the other moves the store buffer off the site
+# grid and over the standard cells.
+FAULT := build/check-layout-fault
+check-layout-fault: $(LANE)/place.odb
+	@mkdir -p $(FAULT)
+	@sed -E '/^ *- u_load_buffer\.u_bank0\.u_macro /s/\) FN ;/) N ;/' $(LANE)/place.def > $(FAULT)/turned.def
+	@sed -E '/^ *- u_store_buffer\.u_macro /s/\( ([0-9]+) ([0-9]+) \)/( \11 \2 )/' $(LANE)/place.def > $(FAULT)/moved.def
+	@for damage in turned moved; do \
+	    if cmp -s $(LANE)/place.def $(FAULT)/$$damage.def; then echo "check-layout-fault: FAIL the $$damage copy is undamaged"; exit 1; fi; \
+	    if python3 flow/check_layout.py vlsu_lane $(FAULT)/$$damage.def > $(FAULT)/$$damage.log 2>&1; then \
+	        echo "check-layout-fault: FAIL the layout check passed the $$damage copy"; exit 1; fi; \
+	    grep -h "FAIL" $(FAULT)/$$damage.log | head -3; \
+	    echo "check-layout-fault: the layout check refused the $$damage copy"; \
+	done
+
+# Continuous integration: the lane through placement with its checks, and the top's constraints on its
+# synthesized netlist with the lane's views
+flow-ci:
+	@start=$$(date +%s); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory lane-place lane-check lane-equiv check-layout-fault lane-early lane-views top-synth top-early && \
+	echo "flow-ci: PASS in $$(( $$(date +%s) - start )) s" || { echo "flow-ci: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }
+
+# Pictures of the placed levels, drawn at 0.2 um a pixel and averaged down to under 200 kB
+pictures: $(PICTURES)/vlsu_lane.png $(PICTURES)/vlsu.png
+
+PICTURE_FACTOR_vlsu_lane := 1
+PICTURE_FACTOR_vlsu := 4
+$(PICTURES)/%.png: build/%/place.odb flow/picture.tcl flow/shrink_png.py
+	@mkdir -p $(@D)
+	@BLOCK=$* $(PICTURE_RUN) flow/picture.tcl > build/$*/logs/picture.log 2>&1 || { tail -20 build/$*/logs/picture.log; exit 1; }
+	@python3 flow/shrink_png.py $@ --factor $(PICTURE_FACTOR_$*)
+	@ls -l $@
 
 flow-clean:
 	rm -rf $(LANE) $(TOP)

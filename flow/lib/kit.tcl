@@ -16,12 +16,12 @@ proc read_kit_lef {} {
     }
 }
 
-# Read the slow corner; the SRAMs have one typical view only
-proc read_kit_liberty {} {
+# Read one corner, the slow one unless told; the SRAMs have one typical view only
+proc read_kit_liberty {{corner SS}} {
     global kit kit_sram_masters
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+            read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
         }
     }
     foreach master $kit_sram_masters {
@@ -38,8 +38,8 @@ proc set_kit_rules {top_layer} {
 }
 
 # Open the database of an earlier stage with its constraints
-proc open_stage {build stage sdc top_layer {libraries {}}} {
-    read_kit_liberty
+proc open_stage {build stage sdc top_layer {libraries {}} {corner SS}} {
+    read_kit_liberty $corner
     foreach library $libraries {
         read_liberty $library
     }

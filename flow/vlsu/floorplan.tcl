@@ -42,12 +42,18 @@ set site_um 0.054
 set strip [expr {ceil($wires / (36.5 * 0.6) / $row_um) * $row_um}]
 puts "floorplan: $wires wires along the strip ($shared shared, $own for each lane), strip $strip um"
 
-# Lay the lanes in one row along the south, with channels of 10 um and eight rows for port buffers below them
+# Lay the lanes in one row along the south, with channels of about 10 um and eight rows for port buffers below
+# Lanes start on a grid of 0.432 um, the least common multiple of the site (0.054) and the M3 and M5 pitches
+# (0.036, 0.048), so that their pins fall on the top's tracks.
 set margin [expr {8 * $row_um}]
-set channel [expr {186 * $site_um}]
+set lane_grid 0.432
+set lane_pitch [expr {ceil(($lane_width + 10.0) / $lane_grid) * $lane_grid}]
+set channel [expr {$lane_pitch - $lane_width}]
+set lane_start [expr {ceil(($margin + $channel) / $lane_grid) * $lane_grid}]
 set south [expr {24 * $row_um}]
-set die_width [expr {2 * $margin + 2 * $channel + 8 * $lane_width + 7 * $channel}]
+set die_width [expr {ceil(($lane_start + 7 * $lane_pitch + $lane_width + $channel + $margin) / $site_um) * $site_um}]
 set die_height [expr {2 * $margin + $south + $lane_height + $strip}]
+puts "floorplan: lanes every [format %.3f $lane_pitch] um, channels [format %.3f $channel] um"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -58,7 +64,7 @@ puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, as
 # Place the lanes from west to east
 set lane_left {}
 for {set index 0} {$index < 8} {incr index} {
-    set x [expr {$margin + $channel + $index * ($lane_width + $channel)}]
+    set x [expr {$lane_start + $index * $lane_pitch}]
     lappend lane_left $x
     place_macro -macro_name u_lane$index -location [list $x [expr {$margin + $south}]] -orientation R0
 }

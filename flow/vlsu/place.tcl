@@ -11,7 +11,7 @@ file mkdir $reports
 set density 0.33
 global_placement -density $density
 
-# Stitch 12 core chains on clk and 2 AHB chains on hclk by location
+# Stitch the core chains on clk and the last two chains on hclk by location, after the lanes' 48
 proc scan_ports {first count} {
     set ports {}
     for {set index $first} {$index < $first + $count} {incr index} {
@@ -19,8 +19,9 @@ proc scan_ports {first count} {
     }
     return $ports
 }
-set core_ports [scan_ports 48 12]
-set ahb_ports [scan_ports 60 2]
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set core_ports [scan_ports 48 [expr {$scan_chains - 50}]]
+set ahb_ports [scan_ports [expr {$scan_chains - 2}] 2]
 scan_stitch clk [dict keys $core_ports] [dict values $core_ports] 600
 scan_stitch hclk [dict keys $ahb_ports] [dict values $ahb_ports] 600
 
@@ -43,9 +44,16 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Stop on a cell or macro that the power grid does not reach
+check_power_grid -net VDD -error_file $reports/place_grid_vdd.txt
+check_power_grid -net VSS -error_file $reports/place_grid_vss.txt
+
 # Report timing at SS
 report_worst_slack -max > $reports/place_wns.txt
 report_tns >> $reports/place_wns.txt
+report_worst_slack -min >> $reports/place_wns.txt
+report_tns -min >> $reports/place_wns.txt
+report_design_area >> $reports/place_wns.txt
 report_checks -path_delay max -group_path_count 5 > $reports/place_paths.txt
 report_checks -path_delay max -to [get_pins u_lane*/ln_*] > $reports/place_line.txt
 report_checks -path_delay max -to [get_pins u_lane*/wk_ld_rel*] > $reports/place_wakeup.txt
@@ -59,3 +67,4 @@ report_cell_usage > $reports/place_cells.txt
 check_constraints $reports/place_unconstrained.txt {u_lane*/rst_n}
 
 save_stage $build place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

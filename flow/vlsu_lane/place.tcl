@@ -32,9 +32,16 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Stop on a cell or macro that the power grid does not reach
+check_power_grid -net VDD -error_file $reports/place_grid_vdd.txt
+check_power_grid -net VSS -error_file $reports/place_grid_vss.txt
+
 # Report timing at SS
 report_worst_slack -max > $reports/place_wns.txt
 report_tns >> $reports/place_wns.txt
+report_worst_slack -min >> $reports/place_wns.txt
+report_tns -min >> $reports/place_wns.txt
+report_design_area >> $reports/place_wns.txt
 report_checks -path_delay max -group_path_count 5 > $reports/place_paths.txt
 report_checks -path_delay max -from [get_ports ln_*] > $reports/place_line.txt
 report_checks -path_delay max -from [get_ports wk_ld_rel*] > $reports/place_wakeup.txt
@@ -48,3 +55,4 @@ report_cell_usage > $reports/place_cells.txt
 check_constraints $reports/place_unconstrained.txt
 
 save_stage $build place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

@@ -2,10 +2,12 @@
 
 source flow/vlsu_lane/setup.tcl
 set writing_views 1
-open_stage $build place $sdc $top_layer
 file mkdir $build/views
 
 # Write the abstract and the slow corner's timing model
+# Each corner's model is written in a session of its own, because with several corners loaded the fast model
+# takes the slow clock-to-output and hides hold misses at the top.
+open_stage $build place $sdc $top_layer
 estimate_parasitics -placement
 write_abstract_lef -bloat_occupied_layers $build/views/vlsu_lane.lef
-write_timing_model -library_name vlsu_lane_ss -cell_name vlsu_lane $build/views/vlsu_lane_ss.lib
+write_timing_model -library_name vlsu_lane_slow -cell_name vlsu_lane $build/views/vlsu_lane_slow.lib

@@ -1,0 +1,12 @@
+# Lane timing view at the typical or fast corner
+
+source flow/vlsu_lane/setup.tcl
+set writing_views 1
+file mkdir $build/views
+
+# Write the timing model of the corner in VIEW_CORNER
+set corner $::env(VIEW_CORNER)
+set name [dict get {TT typical FF fast} $corner]
+open_stage $build place $sdc $top_layer {} $corner
+estimate_parasitics -placement
+write_timing_model -library_name vlsu_lane_$name -cell_name vlsu_lane $build/views/vlsu_lane_$name.lib
