@@ -1097,6 +1097,8 @@ module vlsu
     .scan_out           (lane_scan_out[7])
   );
 
-  assign scan_out = '0;
+  // Lane chains pass through; the top's own chains are stitched after placement
+  assign scan_out[6*LANES-1:0] = lane_scan_out;
+  assign scan_out[SCAN_CHAINS-1:6*LANES] = '0;
 
 endmodule
