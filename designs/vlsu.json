@@ -96,9 +96,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/vlsu.common.sdc",
-      "constraints/vlsu.func.sdc",
-      "constraints/vlsu.shift.sdc"
+      "constraints/vlsu.func.sdc"
     ]
   },
   "goal": {

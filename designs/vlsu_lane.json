@@ -84,9 +84,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/vlsu_lane.common.sdc",
-      "constraints/vlsu_lane.func.sdc",
-      "constraints/vlsu_lane.shift.sdc"
+      "constraints/vlsu_lane.func.sdc"
     ]
   },
   "goal": {

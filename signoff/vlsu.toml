@@ -12,7 +12,7 @@ gds = "build/vlsu/final.gds"
 name = "vlsu_lane"
 lef = "build/vlsu_lane/views/vlsu_lane.lef"
 gds = "build/vlsu_lane/final.gds"
-lib = { slow = "build/vlsu_lane/views/vlsu_lane_slow.lib", fast = "build/vlsu_lane/views/vlsu_lane_fast.lib" }
+lib = { slow = "build/vlsu_lane/views/vlsu_lane_slow.lib", typical = "build/vlsu_lane/views/vlsu_lane_typical.lib", fast = "build/vlsu_lane/views/vlsu_lane_fast.lib" }
 
 # Memories inside the lanes
 [[macro]]
@@ -33,3 +33,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu.shift.sdc"]
+
+# Scan and reset ports in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -26,3 +26,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu_lane.shift.sdc"]
+
+# Port budgets, derived from the floorplan in the design plan
+[[timing.port]]
+name = "chn_*"
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "wk_ld_rel*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

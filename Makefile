@@ -1,0 +1,42 @@
+# Vector load-store unit: checks, models and the physical flow
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 12
+LEVELS := vlsu_lane vlsu
+
+.PHONY: help ci unit bench-signoff clean
+
+help:
+	@echo "make ci              the checks that run at every landing (the README's test command)"
+	@echo "make unit            the reference model's unit tests"
+	@echo "make bench-signoff   lock, design, testbench and mutant checks of the sign-off command, both levels"
+	@echo "make flow-ci         the lane through placement with its checks, equivalence and early sign-off checks,"
+	@echo "                     and the top's synthesis with its early sign-off checks"
+	@echo "make model           the ordering models (outside CI)"
+	@echo "make lane-place      the lane partition through placement"
+	@echo "make top-place       the top level through placement, on the lane's views"
+
+# Reference model
+unit:
+	python3 -m unittest discover -s tests -t . -v
+
+# Sign-off command, function checks
+bench-signoff:
+	@for level in $(LEVELS); do \
+	    echo "sign-off: lock, design and bench of $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	        --out build/signoff-bench/$$level || exit 1; \
+	done
+
+# Checks at every landing
+ci: unit bench-signoff flow-ci
+
+clean:
+	rm -rf build/*

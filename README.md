@@ -1,0 +1,83 @@
+# waal-vlsu
+
+The chained vector load-store unit of a vector core, on ASAP7 at 900 MHz.
+It sits between one L2 slice and the core's eight arithmetic lanes and moves
+unit-stride and strided streams of 8- to 64-bit elements, one 64-byte line
+per cycle in each direction. The top level `vlsu` holds the AHB-Lite
+registers, the address generator for four streams, the range-tag table and
+the group wakeup. Eight copies of the hardened lane partition `vlsu_lane`
+hold the element select, the load and store buffers and the scoreboard
+slices (32 SRAM macros in all).
+
+![Placed top level](runs/pictures/vlsu.png)
+
+The design is not signed off. It has been synthesized and placed at both
+levels at the real clock; clock trees, routing, GDS and the whole sign-off
+run are still to come.
+
+## Targets and results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Read port line rate, line-aligned unit stride, 8 to 64 bits | 100% | 100% | testbench `workload`, sign-off bench check, commit d7753cd |
+| Write port line rate, same windows | 100% | 100% | same |
+| Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
+| Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | WNS 0 | not routed yet | |
+| Hold at SS and FF | 0 | not routed yet | |
+| Lane starting utilization | 54% | see runs/runs.rst | |
+| Channels between lanes | at most 12 um | see runs/runs.rst | |
+| SLVT share of cells, each level | at most 25% | see runs/runs.rst | |
+| Static IR drop, lane + top | 0.6% + 2.4% per rail | not run yet | |
+| Size, placed instances of 8 lanes and the top | about 210,000 | see runs/runs.rst | |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | Design plan and specification: units, pipeline, ordering, floorplan, clocking, budgets, size |
+| [doc/interface.rst](doc/interface.rst) | Interface specification: ports, registers, ordering, reset, rates |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [runs/runs.rst](runs/runs.rst) | Table of the layout runs and the records of the runs that decided something |
+| [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and calls |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the top (`rtl/top`), the lane (`rtl/lane`), SRAM wrappers (`rtl/mem`) and clock gate, synchronizer and reset wrappers (`rtl/lib`) |
+| `tb/` | Self-checking top-level testbench, and models of the SRAM macros and the clock-gate cell (`tb/models`) |
+| `model/` | Python reference model and the two Murphi ordering models |
+| `tests/` | Unit tests of the reference model; `tests/cases` holds their inputs |
+| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `flow/` | Floorplan, power grid, placement and view scripts per level, and the project's own layout checks |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, with the locked limits |
+| `runs/` | Run table, run records, layout pictures and report excerpts |
+
+## Needed tools
+
+The sign-off command `signoff` is the project's sign-off and must be
+installed; only its SIGNOFF PASS counts as signed off. The flow also needs
+the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and
+the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `make model`
+needs the Debian package `rumur`.
+
+## Test command
+
+    make ci
+
+This is what `.ci/run` runs at every landing: the reference model's unit
+tests, the sign-off command's lock, design, testbench and mutant checks at both
+levels, the lane flow through global placement with its own checks and an
+equivalence proof of its netlist, and the sign-off command's early checks
+at both levels. Results go to `build/`.
+
+Other targets: `make model` (ordering models), `make lane-place`,
+`make top-place` (layout of each level through placement), `make help`.
+
+## Open items
+
+Items that the sign-off command reports as not met stand in
+`signoff/pending` with their figure and cause.
