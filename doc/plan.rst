@@ -376,6 +376,31 @@ counted after routing as sign-off's ``placed_cells`` without taps and fill.
 Repeaters, hold buffers and the clock trees add about 5%, so the first
 synthesis aims at about 200,000.
 
+The first synthesis of the full design gave these counts (run record
+"First synthesis and lane placement"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Placed, without taps
+   * - ``vlsu_lane``, each
+     - 16,693
+     - 19,121
+   * - ``vlsu``, own logic
+     - 48,902
+     - 79,326
+   * - Total
+     - 182,446
+     - 232,294
+
+The lane is smaller than estimated and the top larger, mostly by the
+repeaters that placement adds along the strip. ``TAG_ENTRIES`` moves the
+total by only about 3,400 cells over its accepted range of 12 to 24, so it
+stays at the planned 16. The size is judged again as routed
+``placed_cells``.
+
 Verification
 ------------
 
