@@ -141,8 +141,9 @@ class Request:
     def read_tag(self, slot):
         return (self.stream << 12) | (slot << 6) | self.index
 
-    def write_tag(self, slot):
-        return (self.stream << 12) | ((slot & 0xF) << 6) | self.index
+    def write_tag(self, pool_index):
+        # Write tags come from a pool of 64 shared by all streams
+        return (self.stream << 12) | (pool_index & 0x3F)
 
 
 def requests(stream, group):

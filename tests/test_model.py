@@ -106,7 +106,8 @@ class Requests(unittest.TestCase):
     def test_tags(self):
         request = model.requests(Stream(2, LOAD, 0, 8, 8, 128), 1)[5]
         self.assertEqual(request.read_tag(slot=37), (2 << 12) | (37 << 6) | 5)
-        self.assertEqual(request.write_tag(slot=9), (2 << 12) | (0 << 10) | (9 << 6) | 5)
+        self.assertEqual(request.write_tag(pool_index=41), (2 << 12) | 41)
+        self.assertEqual(request.write_tag(pool_index=41) >> 12, request.stream)
         self.assertLess(request.read_tag(slot=63), 1 << 14)
 
 
