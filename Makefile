@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -19,6 +20,7 @@ help:
 	@echo "make bench-signoff   lock, design, testbench and mutant checks of the sign-off command, both levels"
 	@echo "make flow-ci         the lane through placement with its checks, equivalence and early sign-off checks,"
 	@echo "                     and the top's synthesis with its early sign-off checks"
+	@echo "make bench-4state    every testbench run in the four-state simulator"
 	@echo "make model           the ordering models (outside CI)"
 	@echo "make lane-place      the lane partition through placement"
 	@echo "make top-place       the top level through placement, on the lane's views"
@@ -36,7 +38,7 @@ bench-signoff:
 	done
 
 # Checks at every landing
-ci: unit bench-signoff flow-ci
+ci: unit bench-signoff bench-4state bench-4state-fault flow-ci
 
 clean:
 	rm -rf build/*
