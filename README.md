@@ -70,9 +70,10 @@ needs the Debian package `rumur`.
 
 This is what `.ci/run` runs at every landing: the reference model's unit
 tests, the sign-off command's lock, design, testbench and mutant checks at both
-levels, the lane flow through global placement with its own checks and an
-equivalence proof of its netlist, and the sign-off command's early checks
-at both levels. Results go to `build/`.
+levels, every testbench run again in the four-state simulator, the lane
+flow through placement with its own checks and an equivalence proof of its
+netlist, and the sign-off command's early checks at both levels. It takes
+about 21 minutes on 15 cores. Results go to `build/`.
 
 Other targets: `make model` (ordering models), `make lane-place`,
 `make top-place` (layout of each level through placement), `make help`.
