@@ -135,7 +135,9 @@ Second round
      - The read port leaves the cycle after the last line of a short group
        empty. The lane writes the second word then, and its ``wk_ld_done``
        for that group comes one cycle later.
-     - ``strided`` run (short groups).
+     - ``strided`` run: the case as stated, with another stream's line
+       sent into the same bank right behind it; a lane assertion that the
+       final write follows every ``wk_ld_done``.
    * - S2
      - Two overlapping store streams share the 16 store slots. The younger
        stream's groups fill them while they wait for the older stream's last
@@ -145,14 +147,17 @@ Second round
        while one stays free for every other active store stream that holds
        none. The store ports have a ready bit per stream, so a lane never
        offers a word that cannot be taken.
-     - ``streams`` run; the pipeline model.
+     - ``streams`` run (A of 64 groups, B's group 0 inside A's group 63);
+       the pipeline model.
    * - S3
      - ``a[i] + b[i]`` from two load streams: the lanes wait for B while A's
        word blocks the port and A holds all 64 load slots.
      - high
      - The load ports have a ready bit per stream. Each active load stream
-       keeps four load slots in reserve against the others.
-     - ``streams`` run; the pipeline model.
+       keeps four load slots in reserve against the others. Reserves are
+       kept for every stream number, running or not.
+     - ``streams`` run (A holds 52 groups before B starts, the lanes hold
+       A until B's data comes); the pipeline model.
    * - S4
      - A chained copy to a higher overlapping address: the store's first
        group waits for a load group further ahead than the buffers hold.
@@ -160,15 +165,17 @@ Second round
      - A store start that overlaps an older active load stream's unread
        range more than four groups ahead is refused (CODE 6). The
        specification states the distance.
-     - ``overlap`` run (one copy within the distance, one beyond).
+     - ``overlap`` and ``refused`` runs (exactly four groups ahead is
+       accepted and finishes, four groups and one element is refused, in
+       both directions).
    * - S5
      - With 8-bit elements one group is one line, so a range-tag entry per
        group needs about 26 entries for full rate at a 10-cycle memory.
      - medium
      - One entry covers up to eight consecutive lines of one stream. The
-       specification states full rate up to a 24-cycle memory latency, and
-       the testbench uses 20.
-     - ``workload`` run (memory latency 20 cycles).
+       specification states full rate up to a 24-cycle memory latency.
+       Write tags come from a pool of 64, so a store slot is free at drain.
+     - ``workload`` run (memory latency 24 cycles, 8-bit window).
    * - S6
      - Two load streams with alternating lines: a group waits behind the
        other stream's eight words at every port, 15 cycles after its last
@@ -176,4 +183,5 @@ Second round
      - medium
      - Each lane interleaves released groups of different streams word by
        word and serves a new group's first word first.
-     - ``streams`` run (four load streams of 64-bit elements).
+     - ``streams`` run (four load streams of 64-bit elements, lines in
+       turn every other cycle, latency at most 11).
