@@ -368,6 +368,44 @@ Budgets
    * - Static IR drop
      - 2.4% top, 0.6% lane
 
+The lane's port budgets follow from where its partners sit. A lane input
+that comes from a top register in the strip spends up to 0.4 ns outside
+the lane (clock to output and up to 430 um of buffered wire), and a lane
+output may arrive 0.5 ns into the cycle, which leaves the top's wire and
+register the rest. ``wk_ld_rel`` comes from the wakeup at the strip's
+middle, about 400 um from the farthest lane, so it gets 0.5 ns. The
+chaining ports pass straight to the unit's south edge, so they get the
+unit's 390 ps plus 20 ps for the short wire between the lane pin and the
+die edge. Scan inputs in ``func`` get 0.7 ns, because only the shift
+path uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - ``func`` input
+     - ``func`` output
+     - Load
+   * - ``chn_*``
+     - 0.41 ns
+     - 0.41 ns
+     - 5 fF
+   * - ``wk_ld_rel*``
+     - 0.5 ns
+     - (input only)
+     - 10 fF
+   * - ``scan_*``
+     - 0.7 ns
+     - 0.7 ns
+     - 10 fF
+   * - every other port
+     - 0.4 ns
+     - 0.5 ns
+     - 10 fF
+
+In ``shift`` every lane port gets 3.7 ns in and out. Every budget uses a
+BUFx4 driver.
+
 Size
 ----
 

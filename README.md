@@ -38,6 +38,7 @@ run are still to come.
 | [doc/plan.rst](doc/plan.rst) | Design plan and specification: units, pipeline, ordering, floorplan, clocking, budgets, size |
 | [doc/interface.rst](doc/interface.rst) | Interface specification: ports, registers, ordering, reset, rates |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | What you need to connect the unit, and which views are built |
 | [runs/runs.rst](runs/runs.rst) | Table of the layout runs and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and calls |
 
