@@ -35,3 +35,23 @@ bench-4state-fault:
 	@if $(MAKE) --no-print-directory bench-4state SIM_DESIGN=$(SIM_BUILD)-fault/design.json SIM_BUILD=$(SIM_BUILD)-fault > $(SIM_BUILD)-fault/run.log 2>&1; then \
 	    echo "bench-4state-fault: FAIL the runner passed an unknown test"; exit 1; fi
 	@echo "bench-4state-fault: the runner refused an unknown test"
+
+# Control outputs known after reset, four-state; the planted fault skips the reset
+XCHECK_BUILD := build/xcheck
+.PHONY: xcheck xcheck-fault
+
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print("\n".join(d["files"] + ["tb/models/" + f for f in __import__("os").listdir("tb/models")] + ["tb/vlsu_reset_x_tb.sv"]))' > $(XCHECK_BUILD)/files.f
+	@timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $(XCHECK_BUILD)/files.f --top vlsu_reset_x_tb --seed 1 --threads 1 $(XCHECK_ARGS) > $(XCHECK_BUILD)/run.log 2>&1; \
+	    status=$$?; grep -E '^(reset_x|ERROR)' $(XCHECK_BUILD)/run.log | head -12; \
+	    last=$$(grep -v '^[[:space:]]*$$' $(XCHECK_BUILD)/run.log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "xcheck: PASS"; \
+	    else echo "xcheck: FAIL (exit $$status), see $(XCHECK_BUILD)/run.log"; exit 1; fi
+
+xcheck-fault:
+	@if $(MAKE) --no-print-directory xcheck XCHECK_ARGS=+skip_reset XCHECK_BUILD=$(XCHECK_BUILD)-fault > /dev/null 2>&1; then \
+	    echo "xcheck-fault: FAIL the check passed with no reset"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(XCHECK_BUILD)-fault/run.log || { echo "xcheck-fault: FAIL the run ended before the check"; exit 1; }
+	@grep -m 2 -E '^ERROR .* is unknown' $(XCHECK_BUILD)-fault/run.log
+	@echo "xcheck-fault: the check refused the unit with no reset"
