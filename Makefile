@@ -21,6 +21,7 @@ help:
 	@echo "make flow-ci         the lane through placement with its checks, equivalence and early sign-off checks,"
 	@echo "                     and the top's synthesis with its early sign-off checks"
 	@echo "make bench-4state    every testbench run in the four-state simulator"
+	@echo "make xcheck          control outputs known after reset, four-state"
 	@echo "make model           the ordering models (outside CI)"
 	@echo "make lane-place      the lane partition through placement"
 	@echo "make top-place       the top level through placement, on the lane's views"
@@ -38,7 +39,7 @@ bench-signoff:
 	done
 
 # Checks at every landing
-ci: unit bench-signoff bench-4state bench-4state-fault flow-ci
+ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-ci
 
 clean:
 	rm -rf build/*
