@@ -71,7 +71,8 @@ needs the Debian package `rumur`.
 
 This is what `.ci/run` runs at every landing: the reference model's unit
 tests, the sign-off command's lock, design, testbench and mutant checks at both
-levels, every testbench run again in the four-state simulator, the lane
+levels, every testbench run again in the four-state simulator, a
+four-state check that no control output is unknown after reset, the lane
 flow through placement with its own checks and an equivalence proof of its
 netlist, and the sign-off command's early checks at both levels. It takes
 about 21 minutes on 15 cores. Results go to `build/`.
