@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk
 include model/model.mk
 
