@@ -106,6 +106,7 @@ module vlsu_lane (
   // Pick the lane's elements from each line
   vlsu_lane_select u_select (
     .clk           (clk),
+    .rst_n         (rst_n),
     .lane_rst_n    (lane_rst_n),
     .scan_en       (scan_en),
     .lane_id       (lane_id),
@@ -146,6 +147,7 @@ module vlsu_lane (
   // Keep each load group's record
   vlsu_lane_scoreboard u_scoreboard (
     .clk            (clk),
+    .rst_n          (rst_n),
     .lane_rst_n     (lane_rst_n),
     .record_valid   (wk_ld_done),
     .record_slot    (wk_ld_done_slot),
@@ -263,11 +265,11 @@ module vlsu_lane (
 
   // Check that the final write of a group follows its report by one cycle,
   // ahead of any release that the report can bring
-  final_write_after_done : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  final_write_after_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     wk_ld_done |=> write_final && ({write_address[7:3], write_bank} == $past(wk_ld_done_slot)));
 
   // Check that a read never meets the write in its bank
-  read_apart_from_write : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  read_apart_from_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     !(read_valid && write_valid) || (read_bank != write_bank));
 
 endmodule

@@ -2,6 +2,9 @@
 
 module vlsu_lane_scoreboard (
   input  logic       clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic       rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic       lane_rst_n,
 
   input  logic       record_valid,
@@ -146,10 +149,10 @@ module vlsu_lane_scoreboard (
   end
 
   // Check that a release names the stream of the slot's record
-  release_matches_recent : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  release_matches_recent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     !(release_valid && release_hit) || (release_hit_stream == release_stream));
 
-  release_matches_record : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  release_matches_record : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     $past(release_read) |-> (read_stream == $past(release_stream)));
 
 endmodule

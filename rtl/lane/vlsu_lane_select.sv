@@ -2,6 +2,9 @@
 
 module vlsu_lane_select (
   input  logic         clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         lane_rst_n,
   input  logic         scan_en,
   input  logic [2:0]   lane_id,
@@ -294,10 +297,10 @@ module vlsu_lane_select (
   end
 
   // Check the line against the lane's limits
-  run_fits_word : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  run_fits_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     !input_valid || (span_bytes <= 4'd8));
 
-  free_cycle_after_spill : assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
+  free_cycle_after_spill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || lane_rst_n !== 1'b1)
     !flush_valid || !pick_valid);
 
 endmodule

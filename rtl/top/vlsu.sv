@@ -7,7 +7,10 @@ module vlsu
 ) (
   // Clocks and resets
   input  logic                   clk,
+  // The assertions read the raw reset as well, to stay quiet before it acts
+  // verilator lint_off SYNCASYNCNET
   input  logic                   rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic                   hclk,
   input  logic                   hresetn,
 
@@ -438,6 +441,7 @@ module vlsu
   vlsu_load_wakeup u_load_wakeup (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_raw        (rst_n),
     .busy             (busy),
     .store            (store),
     .older            (older),
@@ -541,6 +545,7 @@ module vlsu
   ) u_store_wakeup (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_raw        (rst_n),
     .busy             (busy),
     .store            (store),
     .older            (older),

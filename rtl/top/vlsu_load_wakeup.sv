@@ -5,6 +5,9 @@ module vlsu_load_wakeup
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                            rst_n_raw,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Stream state
   input  logic [STREAMS-1:0]              busy,
@@ -317,7 +320,7 @@ module vlsu_load_wakeup
   end
 
   // A group is released only once every lane holds it
-  release_after_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_after_hold : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     !wk_ld_rel || (hold[wk_ld_rel_slot] == '1));
 
 endmodule

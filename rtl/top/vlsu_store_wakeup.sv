@@ -7,6 +7,9 @@ module vlsu_store_wakeup
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                                        rst_n_raw,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Stream state
   input  logic [STREAMS-1:0]                          busy,
@@ -294,10 +297,10 @@ module vlsu_store_wakeup
 
   // The checks take whole vectors, because the simulator shares $past
   // between the copies of a generate loop
-  release_after_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_after_hold : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     (group_release & ~head_held) == '0);
 
-  release_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_in_time : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     ($past(head_complete) & next_clear & entry_ok & ~group_release & ~$past(group_release)) == '0);
 
 endmodule

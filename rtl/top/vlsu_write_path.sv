@@ -355,7 +355,7 @@ module vlsu_write_path
   end
 
   // The drain credits keep the queue from overflowing
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     occupancy <= (POINTER_BITS + 1)'(QUEUE_DEPTH));
 
   always_comb begin
@@ -365,11 +365,11 @@ module vlsu_write_path
     end
   end
 
-  queue_no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_no_overwrite : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     !arrive || !fill_full);
 
   // A write leaves only with a tag that no other write holds
-  tag_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_unique : assert property (@(posedge clk) disable iff (rst_n_raw !== 1'b1 || rst_n !== 1'b1)
     !depart || !outstanding[offer_tag]);
 
 endmodule
