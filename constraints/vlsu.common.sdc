@@ -45,9 +45,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Core reset
 # rst_n is asserted asynchronously. It clears the valid and ready outputs of the memory and chaining ports, up
 # to the farthest lane about 800 um from the west edge. The bound runs from the pin to the register that
-# receives the port, so it holds the port's budget. hresetn is released on an hclk edge and is timed as an
-# AHB-Lite input.
-set_max_delay -ignore_clock_latency 1500 -from [get_ports rst_n]
+# receives the port, so each mode sets it to hold the port's budget. hresetn is released on an hclk edge and
+# is timed as an AHB-Lite input.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # A lane's rst_n pin has no clocked path into it, so it is named as an end of the same bound. The lane's view

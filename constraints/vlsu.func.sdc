@@ -12,6 +12,9 @@ if {[info exists ::SIGNOFF_MODE]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Core reset bound: the memory and chaining ports' budgets and 1,110 ps in the top and lanes
+set reset_bound 1500
+
 source constraints/vlsu.common.sdc
 
 # Chaining ports drive 5 fF in this mode
@@ -63,4 +66,7 @@ set_output_delay {*}$at_hclk -min 0 $ahb_scan_outputs
 # Scan data is captured only while scan_en is high, which never happens in this mode, so the scan ports
 # have no setup check here. Their hold check stays, and the shift mode times them in full.
 set_false_path -setup -from [get_ports scan_in*]
+
+# The scan outputs feed only the next segment of their chain, which captures only while scan_en is high, so
+# they get no setup check in this mode either.
 set_false_path -setup -to [get_ports scan_out*]

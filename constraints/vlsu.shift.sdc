@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 # Shift holds every scan flop on its scan input and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Core reset bound: the ports' 3,000 ps in this mode and the same 1,110 ps in the top and lanes
+set reset_bound 4110
+
 source constraints/vlsu.common.sdc
 
 # Port budgets count from the registers' mean clock arrival

@@ -28,9 +28,9 @@ set_load 10 [all_outputs]
 
 # Core reset
 # rst_n is asserted asynchronously. It clears chn_ld_valid and chn_st_ready and the transfers counted behind
-# them. The bound runs from the pin to the register that receives a port, so it holds the port's 410 ps and
-# leaves 250 ps in the lane, and it bounds the lane's own registers alike.
-set_max_delay -ignore_clock_latency 660 -from [get_ports rst_n]
+# them. The bound runs from the pin to the register that receives a port, so each mode sets it to its port
+# budget and 250 ps in the lane, and it bounds the lane's own registers alike.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 source /opt/signoff/sdc.tcl

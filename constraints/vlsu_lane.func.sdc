@@ -11,6 +11,9 @@ if {[info exists ::SIGNOFF_MODE]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Core reset bound: the chaining ports' 410 ps and 250 ps in the lane
+set reset_bound 660
+
 source constraints/vlsu_lane.common.sdc
 
 # Chaining ports drive 5 fF in this mode
@@ -55,4 +58,7 @@ set_output_delay {*}$at_clk -min 0 $scan_outputs
 # Scan data is captured only while scan_en is high, which never happens in this mode, so the scan ports
 # have no setup check here. Their hold check stays, and the shift mode times them in full.
 set_false_path -setup -from [get_ports scan_in*]
+
+# The scan outputs feed only the next segment of their chain, which captures only while scan_en is high, so
+# they get no setup check in this mode either.
 set_false_path -setup -to $scan_outputs

@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Shift holds every scan flop on its scan input and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Core reset bound: the ports' 3,700 ps in this mode and 250 ps in the lane
+set reset_bound 3950
+
 source constraints/vlsu_lane.common.sdc
 
 # Port budgets count from the registers' mean clock arrival

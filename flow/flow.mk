@@ -12,7 +12,12 @@ EARLY := build/signoff-early
 SIGNOFF_CONFIG ?= signoff
 PICTURES := build/pictures
 
-KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_NLDM := $(KIT)/lib/NLDM
+KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_RUN := klayout -zz
 KIT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
     $(firstword $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))) \
     $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(KIT_NLDM)/$(macro).lib)
@@ -21,8 +26,9 @@ LANE_RTL := rtl/vlsu_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/lane
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-equiv lane-check lane-early
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
+.PHONY: lane-early lane-signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-check top-early top-signoff
 .PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -59,10 +65,13 @@ $(LANE)/synth/synth.v: $(LANE)/synth.stamp
 	    { tail -20 $(LANE)/logs/synth.log; exit 1; }
 	@python3 flow/vt_share.py $@
 
-# Lane floorplan, power grid, placement and views
+# Lane floorplan, power grid, placement, clock tree, routing, finish and views
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-place: $(LANE)/place.odb
+lane-cts: $(LANE)/cts.odb
+lane-route: $(LANE)/route.odb
+lane-finish: $(LANE)/final.gds
 lane-views: $(LANE)/views/vlsu_lane.lef
 
 LANE_COMMON := flow/vlsu_lane/setup.tcl $(FLOW_LIB) $(LANE_SDC)
@@ -72,17 +81,44 @@ $(LANE)/pdn.stamp: flow/vlsu_lane/pdn.tcl $(LANE_COMMON) $(LANE)/floorplan.odb F
 	$(stamp)
 $(LANE)/place.stamp: flow/vlsu_lane/place.tcl $(LANE_COMMON) $(LANE)/pdn.odb FORCE
 	$(stamp)
-$(LANE)/views.stamp: flow/vlsu_lane/views.tcl flow/vlsu_lane/views_corner.tcl $(LANE_COMMON) $(LANE)/place.odb FORCE
+$(LANE)/cts.stamp: flow/vlsu_lane/cts.tcl $(LANE_COMMON) $(LANE)/place.odb FORCE
+	$(stamp)
+$(LANE)/route.stamp: flow/vlsu_lane/route.tcl $(LANE_COMMON) $(LANE)/cts.odb FORCE
+	$(stamp)
+$(LANE)/final.stamp: flow/vlsu_lane/finish.tcl $(LANE_COMMON) $(LANE)/route.odb FORCE
+	$(stamp)
+$(LANE)/views.stamp: flow/vlsu_lane/views.tcl flow/vlsu_lane/views_corner.tcl $(LANE_COMMON) $(LANE)/final.odb FORCE
 	$(stamp)
 
 $(LANE)/%.odb: $(LANE)/%.stamp
 	$(call route_stage,$(LANE),flow/vlsu_lane/$*.tcl,$*)
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(call route_stage,$(LANE),flow/vlsu_lane/finish.tcl,finish)
+$(LANE)/final.def $(LANE)/final.spef: $(LANE)/final.odb ;
+
+# Stream the lane's GDS from its DEF with the kit's cells
+# The SRAM models have no layout, so their cells stay empty and are compared at their pins.
+$(LANE)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT_LEF) --reference-dir $(abspath $(LANE)) > /dev/null
+$(LANE)/final.gds: $(LANE)/final.def $(LANE)/klayout.lyt
+	@echo "vlsu_lane: stream"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT_RUN) -rd design_name=vlsu_lane -rd in_def=$(LANE)/final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/stream.log 2>&1 || \
+	    { tail -20 $(LANE)/logs/stream.log; exit 1; }
+	@! grep -E '^\[ERROR\]' $(LANE)/logs/stream.log
+
 $(LANE)/views/vlsu_lane.lef: $(LANE)/views.stamp
 	$(call route_stage,$(LANE),flow/vlsu_lane/views.tcl,views)
 	$(call route_stage,$(LANE),flow/vlsu_lane/views_corner.tcl,views_typical,VIEW_CORNER=TT)
 	$(call route_stage,$(LANE),flow/vlsu_lane/views_corner.tcl,views_fast,VIEW_CORNER=FF)
 $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib: \
     $(LANE)/views/vlsu_lane.lef ;
+
+# Lane sign-off, whole, on the routed lane and its GDS
+lane-signoff: $(LANE)/final.gds $(LANE)/views/vlsu_lane.lef
+	signoff run $(SIGNOFF_CONFIG)/vlsu_lane.toml -j 8 --out build/signoff/vlsu_lane
 
 lane-check: $(LANE)/place.odb
 	python3 flow/vt_share.py $(LANE)/place.def
@@ -113,21 +149,50 @@ $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	    { tail -20 $(TOP)/logs/synth.log; exit 1; }
 	@python3 flow/vt_share.py $@
 
-# Top floorplan, power grid and placement on the lane's views
+# Top floorplan, power grid, placement, clock tree, routing and finish on the lane's views
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-finish: $(TOP)/final.gds
 
-TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef $(LANE)/views/vlsu_lane_slow.lib
+TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
+    $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib
 $(TOP)/floorplan.stamp: flow/vlsu/floorplan.tcl $(TOP_COMMON) $(TOP)/synth/synth.v FORCE
 	$(stamp)
 $(TOP)/pdn.stamp: flow/vlsu/pdn.tcl $(TOP_COMMON) $(TOP)/floorplan.odb FORCE
 	$(stamp)
 $(TOP)/place.stamp: flow/vlsu/place.tcl $(TOP_COMMON) $(TOP)/pdn.odb FORCE
 	$(stamp)
+$(TOP)/cts.stamp: flow/vlsu/cts.tcl $(TOP_COMMON) $(TOP)/place.odb FORCE
+	$(stamp)
+$(TOP)/route.stamp: flow/vlsu/route.tcl $(TOP_COMMON) $(TOP)/cts.odb FORCE
+	$(stamp)
+$(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/route.odb FORCE
+	$(stamp)
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(call route_stage,$(TOP),flow/vlsu/$*.tcl,$*)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call route_stage,$(TOP),flow/vlsu/finish.tcl,finish)
+$(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# Stream the top's GDS with the kit's cells and the routed lanes
+$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(LANE)/views/vlsu_lane.lef
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT_LEF) $(abspath $(LANE)/views/vlsu_lane.lef) --reference-dir $(abspath $(TOP)) > /dev/null
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(LANE)/final.gds
+	@echo "vlsu: stream"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT_RUN) -rd design_name=vlsu -rd in_def=$(TOP)/final.def \
+	    -rd in_files="$(KIT_GDS) $(LANE)/final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/stream.log 2>&1 || \
+	    { tail -20 $(TOP)/logs/stream.log; exit 1; }
+	@! grep -E '^\[ERROR\]' $(TOP)/logs/stream.log
+
+# Top sign-off, whole, after the lane's own
+top-signoff: $(TOP)/final.gds
+	signoff run $(SIGNOFF_CONFIG)/vlsu.toml -j 8 --out build/signoff/vlsu
 
 top-check: $(TOP)/place.odb
 	python3 flow/vt_share.py $(TOP)/place.def

@@ -16,16 +16,24 @@ proc read_kit_lef {} {
     }
 }
 
-# Read one corner, the slow one unless told; the SRAMs have one typical view only
-proc read_kit_liberty {{corner SS}} {
+# Read one corner, the slow one unless told, or several as named timing corners
+# The SRAMs have one typical view only, which every corner takes.
+proc read_kit_liberty {{corners SS}} {
     global kit kit_sram_masters
-    foreach vt {RVT LVT SLVT} {
-        foreach group {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
-        }
+    set options {}
+    if {[llength $corners] > 1} {
+        define_corners {*}[lmap corner $corners { string tolower $corner }]
     }
-    foreach master $kit_sram_masters {
-        read_liberty $kit/lib/NLDM/$master.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set options [list -corner [string tolower $corner]] }
+        foreach vt {RVT LVT SLVT} {
+            foreach group {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty {*}$options [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
+            }
+        }
+        foreach master $kit_sram_masters {
+            read_liberty {*}$options $kit/lib/NLDM/$master.lib
+        }
     }
 }
 
@@ -37,11 +45,14 @@ proc set_kit_rules {top_layer} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 }
 
-# Open the database of an earlier stage with its constraints
-proc open_stage {build stage sdc top_layer {libraries {}} {corner SS}} {
-    read_kit_liberty $corner
-    foreach library $libraries {
-        read_liberty $library
+# Open the database of an earlier stage with its constraints, at one corner or several
+# Libraries of hardened blocks come as a dictionary from corner to file.
+proc open_stage {build stage sdc top_layer {libraries {}} {corners SS}} {
+    read_kit_liberty $corners
+    foreach corner $corners {
+        if {![dict exists $libraries $corner]} continue
+        set options [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+        read_liberty {*}$options [dict get $libraries $corner]
     }
     read_db $build/$stage.odb
     read_sdc $sdc
@@ -74,4 +85,38 @@ proc check_constraints {report {bounded {}}} {
     if {[llength $open] > 0} {
         error "[llength $open] unconstrained endpoints, such as [lindex $open 0] (see $report)"
     }
+}
+
+# Stop when a global route left any gcell edge over its capacity
+# The router accepts a few edges over the adjusted capacity where real tracks are free, so its congestion
+# report is read instead: any marker stops the stage.
+proc stop_on_overflow {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set markers [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "global route: $markers gcell edges over capacity"
+    if {$markers > 0} {
+        error "global route overflows on $markers gcell edges (see $report)"
+    }
+}
+
+# Report a stage's timing, worst over the loaded corners and then at each
+proc report_stage_timing {reports stage} {
+    set file $reports/${stage}_wns.txt
+    report_worst_slack -max > $file
+    report_tns -max >> $file
+    report_worst_slack -min >> $file
+    report_tns -min >> $file
+    report_design_area >> $file
+    foreach corner {ss ff} {
+        report_checks -path_delay max -scenes $corner > $reports/${stage}_setup_$corner.txt
+        report_checks -path_delay min -scenes $corner > $reports/${stage}_hold_$corner.txt
+    }
+    report_checks -path_delay max -scenes ss -group_path_count 5 > $reports/${stage}_paths.txt
+    report_clock_skew > $reports/${stage}_skew.txt
+    report_clock_skew -hold >> $reports/${stage}_skew.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }

@@ -5,9 +5,7 @@ source flow/vlsu/setup.tcl
 read_kit_lef
 read_lef $lane_views/vlsu_lane.lef
 read_kit_liberty
-foreach library $lane_libraries {
-    read_liberty $library
-}
+read_liberty [dict get $lane_libraries SS]
 read_verilog $build/synth/synth.v
 link_design $block
 read_sdc $sdc

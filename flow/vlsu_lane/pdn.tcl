@@ -19,9 +19,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 supply bars to the M5 straps above them
+# Join the SRAMs' M4 supply bars to dense M5 straps above them, and those to the M6 straps
+# The IR analysis draws a macro's whole current at its centre, so a strap of each net must lie within about
+# half a micron of it. With the core's 5.4 um pitch the scoreboard's centre lay 1.35 um from the nearest via
+# and dropped 1.2%.
 define_pdn_grid -name sram -macro -cells $kit_sram_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -1,0 +1,32 @@
+# Top routing
+
+source flow/vlsu/setup.tcl
+set ::clock_tree_built 1
+open_stage $build cts $sdc $top_layer $lane_libraries {SS FF}
+set_propagated_clock [all_clocks]
+set reports $build/reports
+
+# Route globally up to M7, with M1 for pin access alone and M8 and M9 left to the power grid
+# Overflow stops the stage here, before detailed routing, with the crowded places in the report.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-$top_layer 0.2
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+stop_on_overflow $reports/route_congestion.rpt
+
+# Repair on the global routes and route the changes again
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+stop_on_overflow $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_timing $reports route_global
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+save_stage $build route
