@@ -75,3 +75,10 @@ input_ns = [0.0, 3.7]
 output_ns = [0.0, 3.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Raw core reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset only gates the port handshakes while it is low; the registers behind them are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
