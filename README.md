@@ -11,25 +11,25 @@ slices (32 SRAM macros in all).
 
 ![Placed top level](runs/pictures/vlsu.png)
 
-The design is not signed off. It has been synthesized and placed at both
-levels at the real clock; clock trees, routing, GDS and the whole sign-off
-run are still to come.
+The design is not signed off. The lane partition is routed to GDS and its
+whole sign-off run gives SIGNOFF PASS. The top level is placed at the real
+clock; its clock tree, routing, GDS and sign-off run are still to come.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Read port line rate, line-aligned unit stride, 8 to 64 bits | 100% | 100% | testbench `workload`, sign-off bench check, commit d7753cd |
+| Read port line rate, line-aligned unit stride, 8 to 64 bits | 100% | 100% | testbench `workload`, lane sign-off run, commit 0fffb7d |
 | Write port line rate, same windows | 100% | 100% | same |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | WNS 0 | not routed yet | |
-| Hold at SS and FF | 0 | not routed yet | |
-| Lane starting utilization | 54% | see runs/runs.rst | |
-| Channels between lanes | at most 12 um | see runs/runs.rst | |
-| SLVT share of cells, each level | at most 25% | see runs/runs.rst | |
-| Static IR drop, lane + top | 0.6% + 2.4% per rail | not run yet | |
-| Size, placed instances of 8 lanes and the top | about 210,000 | see runs/runs.rst | |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +27.9 ps routed; top +19.7 ps placed, ideal clocks | lane S2, top placement (runs/runs.rst) |
+| Hold at SS and FF | slack 0 or more | lane +3.1 ps at FF; top not routed | lane S2 |
+| Static IR drop | lane 0.6%, top 2.4% | lane 0.55%; top not run | lane S2 |
+| Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
+| Channels between lanes | at most 12 um | 10.26 um | top T4 |
+| SLVT share of cells | at most 25% | lane 2.3% placed, top 4.5% synthesized | lane S2, top synthesis |
+| Size, placed instances of 8 lanes and the top | about 210,000 | 8 x 20,898 routed + 79,326 placed = 246,510 | lane S2, top T4 |
 
 ## Documents
 
