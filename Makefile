@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 LEVELS := vlsu_lane vlsu
 
-.PHONY: help ci unit bench-signoff clean
+.PHONY: help ci unit bench-signoff size-check size-check-fault clean
 
 help:
 	@echo "make ci              the checks that run at every landing (the README's test command)"
@@ -41,6 +41,16 @@ bench-signoff:
 
 # Checks at every landing
 ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-ci
+
+# Size of the routed unit against the plan, and the check seen to fail on a top that is too small
+size-check:
+	python3 flow/size_check.py
+
+size-check-fault:
+	@mkdir -p build/size-fault
+	@echo '{"figures": {"placed_cells": 1000}}' > build/size-fault/report.json
+	@if python3 flow/size_check.py --top build/size-fault/report.json; then echo "size-check-fault: FAIL the check passed a top of 1,000 cells"; exit 1; fi
+	@echo "size-check-fault: the check refused a top of 1,000 cells"
 
 clean:
 	rm -rf build/*
