@@ -582,7 +582,11 @@ A short group costs one more empty cycle at the read port.
 A group's first word is valid at every lane's load port at most 11 cycles
 after the cycle in which its last line is taken at the read port, when no
 chaining read meets a buffer write in the same bank and the lanes are
-ready. A group that every lane holds is released at most two cycles later.
+ready. The load buffer has two banks, and a group's bank is bit 0 of
+its load slot (bits 11:6 of its read tags). Each stream number alternates
+the bank from one group to its next, starting with bank 1 after a core
+reset and carrying on across restarts. Streams choose their banks
+independently, so interleaved streams can meet in one bank. A group that every lane holds is released at most two cycles later.
 
 These two figures are measured at the ports. A load group is complete in
 all lanes five cycles after its last line is taken (the end of its last

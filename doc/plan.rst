@@ -468,3 +468,12 @@ read:
      - The largest load latency over the groups of those windows.
    * - ``FIGURE release_latency_cycles N``
      - The largest release latency over the same groups.
+
+The sign-off command's mutant check draws 30 mutants over all modules and
+20 in control logic. The testbench catches 28 and 15 of them. Two of the
+general draw survive, and no check at the ports can show them: a first
+stage of the AHB side's copy of the core reset synchronizer that is never
+reset only lets the AHB side see the end of a core reset one ``hclk``
+cycle earlier, for which this specification gives no figure; and a stuck
+bit in a lane's look-up of a group six places behind its oldest one only
+delays that look-up until the group comes up again.
