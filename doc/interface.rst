@@ -689,3 +689,35 @@ the load slots (0 to 63) and store slots (0 to 15).
      - 1 lane's share
      - The lane's load and store chaining ports (bits of lane i above).
 
+Scoreboard SRAM schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps one record per load slot (the group's stream and its number
+of words in the lane) in one ``fakeram7_64x28``, which takes at most one
+access per cycle. The four newest records also stand in flops, and a
+release or look-up that finds its slot there needs no SRAM read. Each cycle
+the single port goes to the first of these that is due:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Access
+     - When
+   * - 1
+     - Write of the oldest flop record
+     - A new record arrives (``wk_ld_done``) while the oldest of the four
+       is not yet in the SRAM.
+   * - 2
+     - Read for a release
+     - ``wk_ld_rel`` names a slot that is not among the four.
+   * - 3
+     - Read for the load port's look-up
+     - The port needs a record that is not among the four.
+   * - 4
+     - Write of the oldest unwritten flop record
+     - Otherwise, while any record is unwritten.
+
+At most one record arrives per cycle, and the forced write keeps every
+record that leaves the flops in the SRAM. A read held back by it is made in
+a later cycle.
