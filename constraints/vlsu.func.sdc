@@ -8,8 +8,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # Scan enable
 # Sign-off holds scan_en low in this mode. The flow leaves it free, so that the shift paths get hold repair.
+# scan_en then carries a delay on each clock, and the crossing bounds would time its clk delay into the hclk
+# registers and its hclk delay into the clk registers. Those two pairings are cut, so that every register
+# takes scan_en against its own clock.
 if {[info exists ::SIGNOFF_MODE]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Core reset bound: the memory and chaining ports' budgets and 1,110 ps in the top and lanes

@@ -29,6 +29,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
 .PHONY: lane-early lane-signoff
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-check top-early top-signoff
+.PHONY: top-congestion
 .PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -157,7 +158,7 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-finish: $(TOP)/final.gds
 
-TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
+TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) flow/lib/clock.tcl $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
     $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib
 $(TOP)/floorplan.stamp: flow/vlsu/floorplan.tcl $(TOP_COMMON) $(TOP)/synth/synth.v FORCE
 	$(stamp)
@@ -189,6 +190,15 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(LANE)/final.gds
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/stream.log 2>&1 || \
 	    { tail -20 $(TOP)/logs/stream.log; exit 1; }
 	@! grep -E '^\[ERROR\]' $(TOP)/logs/stream.log
+
+# Map the strip's routing demand from the top's first global route, with its worst bins
+# The guides are written even when the route stage stops on overflow, so the map needs only that step.
+top-congestion: $(PICTURES)/vlsu_congestion.png
+
+$(PICTURES)/vlsu_congestion.png: $(TOP)/reports/route_guides.txt $(TOP)/place.def flow/congestion_map.py
+	@mkdir -p $(@D)
+	@python3 flow/congestion_map.py $(TOP)/reports/route_guides.txt $(TOP)/place.def --bin 2.28 \
+	    --tech-lef $(firstword $(KIT_LEF)) --lef $(LANE)/views/vlsu_lane.lef --png $@ | tee $(TOP)/reports/route_strip.txt
 
 # Top sign-off, whole, after the lane's own
 top-signoff: $(TOP)/final.gds

@@ -5,14 +5,22 @@ open_stage $build place $sdc $top_layer $lane_libraries {SS FF}
 set reports $build/reports
 file mkdir $reports
 
+# Give every local group of a wide clock gate's registers a gate of its own, then legalize the copies
+copy_clock_gates 32 40
+detailed_placement
+
 # Estimate clock wires on M5, where the trunk along the strip is routed
 set_wire_rc -clock -layer M5
 
 # Build the clk tree from the west edge along the strip to the lanes' clock pins and the top's registers,
 # and the hclk tree at the west end
-# The lanes' views carry their own tree's latency, against which the builder balances the lane pins.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# The lanes' views carry their own tree's latency, against which the builder balances the lane pins. The
+# tree is built of SLVT buffers because the chaining ports leave 20 ps between the top's 390 ps and the
+# lane's 410 ps, and the 5% derates on the clock paths of both ends take more than that from a slower tree.
+# An LVT tree with 570 ps of mean latency missed setup into chn_ld_ready by up to 19 ps at SS while
+# hold there had 2 ps at FF. Its 780 buffers add about one point to the SLVT share.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -max_skew 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -39,6 +47,19 @@ estimate_parasitics -placement
 report_stage_timing $reports cts
 report_checks -path_delay min -scenes ff -to [get_pins u_lane*/*] > $reports/cts_lane_hold.txt
 report_checks -path_delay max -scenes ss -to [get_pins u_lane*/*] > $reports/cts_lane_setup.txt
-check_constraints $reports/cts_unconstrained.txt {u_lane*/rst_n}
+
+# Stop on unconstrained endpoints, but for inputs that the design never reads
+# AHB-Lite's burst, protection and sequential-transfer bits and the low read tag bits are unused by design.
+# Once the port delays name a reference pin, the timer lists such unread ports as unconstrained ends.
+set unread {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        lappend unread [string map {[ \\[ ] \\]} [$bterm getName]]
+    }
+}
+puts "constraints: [llength $unread] inputs are unread"
+check_constraints $reports/cts_unconstrained.txt [concat {u_lane*/rst_n} $unread]
 
 save_stage $build cts

@@ -67,6 +67,22 @@ for {set index 0} {$index < 8} {incr index} {
     place_macro -macro_name u_lane$index -location [list $x [expr {$margin + $south}]] -orientation R0
 }
 
+# Keep the top's logic out of the channels and from beside the outer lanes
+# The placer otherwise spilled the read path's registers from the crowded middle of the strip down the
+# channels, and their wires overflowed the channel between u_lane3 and u_lane4 in global routing (992 nets on
+# 936 tracks). Widening the channels to 11.6 um only drew more cells into them. The blockages are soft, so that
+# buffers can still be legalized there. The band under the lanes stays open for the chaining ports' logic.
+set lane_top [expr {$margin + $south + $lane_height}]
+set edges [list $margin]
+foreach x $lane_left {
+    lappend edges $x [expr {$x + $lane_width}]
+}
+lappend edges [expr {$die_width - $margin}]
+foreach {left right} $edges {
+    lassign [lmap value [list $left $margin $right $lane_top] { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    [odb::dbBlockage_create $db_block $x1 $y1 $x2 $y2] setSoft
+}
+
 # Put the memory ports in the middle of the north edge
 set_io_pin_constraint -region top:[expr {0.3 * $die_width}]-[expr {0.7 * $die_width}] -pin_names [port_names {mem_*}]
 

@@ -6,17 +6,31 @@ open_stage $build cts $sdc $top_layer $lane_libraries {SS FF}
 set_propagated_clock [all_clocks]
 set reports $build/reports
 
+# Take the clock tree's non-default rule off the nets into the lanes' clock pins
+# Their wider wires found no room among the lanes' north-edge pins, and the edge above u_lane2's clock pin
+# stayed two tracks over in every global route.
+for {set index 0} {$index < 8} {incr index} {
+    set net [[[[ord::get_db_block] findInst u_lane$index] findITerm clk] getNet]
+    $net setNonDefaultRule NULL
+}
+
 # Route globally up to M7, with M1 for pin access alone and M8 and M9 left to the power grid
-# Overflow stops the stage here, before detailed routing, with the crowded places in the report.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-$top_layer 0.2
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+# Up to 2,800 nets cross the strip west of its middle, on 4,250 tracks of M2, M4 and M6 before the cuts,
+# so the capacity is cut by only 0.2 on M2 and 0.1 above. With 0.3 and 0.2 the route ended 5,000 tracks over.
+# Overflow stops the stage here, before detailed routing, with the crowded places in the report. The guides
+# are kept for the congestion map of the strip.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-$top_layer 0.1
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt \
+    -guide_file $reports/route_guides.txt -verbose
 stop_on_overflow $reports/route_congestion.rpt
 
-# Repair on the global routes and route the changes again
+# Repair timing on the global routes and route the changes again
+# Slew and load are not repaired again here. On the global routes repair_design buffered 75,000 nets
+# (99,728 buffers, 10% more area) for wires that detour round the crowded strip and for nets over the lanes,
+# which would fill the strip's tracks once more. Placement and the tree leave no slew or load limit broken.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 detailed_placement

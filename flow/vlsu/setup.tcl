@@ -11,3 +11,4 @@ set lane_libraries [dict create SS $lane_views/vlsu_lane_slow.lib TT $lane_views
 source flow/lib/kit.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock.tcl
