@@ -263,6 +263,14 @@ because both broadcast registers stand beside the read-port register and
 the merge is a running OR. A broadcast register out in the strip, or an
 OR of all eight lanes at the middle, would double the wires at some cut.
 
+The first global route of the top did not bear this count out. Its
+guides cross one vertical cut with up to 2,792 nets, 2.3 times the 1,238
+above, because the buses are not routed as straight bundles and the control
+and scan nets are more than estimated. The 66 um strip then overflowed, and
+the detours cost the line broadcast and the store merge up to 485 ps (run
+record "Top-level clock tree and first global route"). The strip's height,
+or the number of wires along it, is therefore still open.
+
 .. list-table::
    :header-rows: 1
 

@@ -13,7 +13,9 @@ slices (32 SRAM macros in all).
 
 The design is not signed off. The lane partition is routed to GDS and its
 whole sign-off run gives SIGNOFF PASS. The top level is placed at the real
-clock; its clock tree, routing, GDS and sign-off run are still to come.
+clock and its clock tree closes, but its first global route overflows in
+the strip above the lanes and misses timing by 485 ps, so the top has no
+GDS or sign-off run yet (runs/2026-12-20-top-route.rst).
 
 ## Targets and results
 
@@ -23,12 +25,12 @@ clock; its clock tree, routing, GDS and sign-off run are still to come.
 | Write port line rate, same windows | 100% | 100% | same |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +27.9 ps routed; top +19.7 ps placed, ideal clocks | lane S2, top placement (runs/runs.rst) |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +27.9 ps routed; top +0.1 ps after its clock tree, -485 ps at its first global route | lane S2, top T9 (runs/runs.rst) |
 | Hold at SS and FF | slack 0 or more | lane +3.1 ps at FF; top not routed | lane S2 |
 | Static IR drop | lane 0.6%, top 2.4% | lane 0.55%; top not run | lane S2 |
 | Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
 | Channels between lanes | at most 12 um | 10.26 um | top T4 |
-| SLVT share of cells | at most 25% | lane 2.3% placed, top 4.5% synthesized | lane S2, top synthesis |
+| SLVT share of cells | at most 25% | lane 2.3% placed; top 4.5% synthesized, 28.7% after its clock tree and repair | lane S2, top T9 |
 | Size, placed instances of 8 lanes and the top | about 210,000 | 8 x 20,898 routed + 79,326 placed = 246,510 | lane S2, top T4 |
 
 ## Documents
