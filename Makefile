@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 LEVELS := vlsu_lane vlsu
 
-.PHONY: help ci unit bench-signoff size-check size-check-fault clean
+.PHONY: help ci unit bench-signoff signoff size-check size-check-fault clean
 
 help:
 	@echo "make ci              the checks that run at every landing (the README's test command)"
@@ -26,6 +26,7 @@ help:
 	@echo "make model           the ordering models (outside CI)"
 	@echo "make lane-place      the lane partition through placement"
 	@echo "make top-place       the top level through placement, on the lane's views"
+	@echo "make signoff         every level to GDS, its whole sign-off run and the project's own checks (outside CI)"
 
 # Reference model
 unit:
@@ -41,6 +42,19 @@ bench-signoff:
 
 # Checks at every landing
 ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-ci
+
+# Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
+# Each step runs even when an earlier one failed, and the target fails if any did.
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff size-check size-check-fault
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Size of the routed unit against the plan, and the check seen to fail on a top that is too small
 size-check:
