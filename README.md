@@ -79,10 +79,15 @@ flow through placement with its own checks and an equivalence proof of its
 netlist, and the sign-off command's early checks at both levels. It takes
 about 21 minutes on 15 cores. Results go to `build/`.
 
-Other targets: `make model` (ordering models), `make lane-place`,
-`make top-place` (layout of each level through placement), `make help`.
+Other targets: `make signoff` (every level to GDS, its whole sign-off run
+and the project's own checks, outside CI), `make model` (ordering models),
+`make lane-place`, `make top-place` (layout of each level through
+placement), `make help`.
 
 ## Open items
 
-Items that the sign-off command reports as not met stand in
-`signoff/pending` with their figure and cause.
+Items not met stand in `signoff/pending` with their figure and cause: the
+unit's size, the top's SLVT share after its clock tree, and the routing of
+the strip above the lanes, which keeps the top from GDS. Two mutants of the
+sign-off command's draw survive; the plan's verification section says why
+no check at the ports can show them.
