@@ -76,8 +76,9 @@ tests, the sign-off command's lock, design, testbench and mutant checks at both
 levels, every testbench run again in the four-state simulator, a
 four-state check that no control output is unknown after reset, the lane
 flow through placement with its own checks and an equivalence proof of its
-netlist, and the sign-off command's early checks at both levels. It takes
-about 21 minutes on 15 cores. Results go to `build/`.
+netlist, and the sign-off command's early checks at both levels. It took
+16 to 19 minutes on 15 cores in the last clean-clone runs. Results go to
+`build/`.
 
 Other targets: `make signoff` (every level to GDS, its whole sign-off run
 and the project's own checks, outside CI), `make model` (ordering models),
