@@ -45,7 +45,7 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
 # Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff size-check size-check-fault
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff scan-top scan-top-fault size-check size-check-fault
 
 signoff:
 	@failed=""; \
