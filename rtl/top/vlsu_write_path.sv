@@ -48,10 +48,15 @@ module vlsu_write_path
   localparam int TAG_BITS = $clog2(WRITE_TAGS);
 
   // Running OR of the lanes' lines, west half and east half
-  logic [3:0][511:0]                       west_data;
-  logic [3:0][63:0]                        west_mask;
-  logic [7:4][511:0]                       east_data;
-  logic [7:4][63:0]                        east_mask;
+  // Each partial OR is kept as a net of its own, so that synthesis cannot
+  // turn the chain into a tree. A tree ORs every lane's line at one place,
+  // which brings all of a half's lines along the strip side by side: the
+  // first global route found up to 2,792 nets across one cut of the strip,
+  // against about 1,240 with the chain (see the floorplan in the plan).
+  (* keep *) logic [3:0][511:0]            west_data;
+  (* keep *) logic [3:0][63:0]             west_mask;
+  (* keep *) logic [7:4][511:0]            east_data;
+  (* keep *) logic [7:4][63:0]             east_mask;
   logic [511:0]                            merged_data;
   logic [63:0]                             merged_mask;
 
