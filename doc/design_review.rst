@@ -1,12 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in
-it. They worked concrete cases through the plan and reported only faults
-they could show. A second round read the plan against the requirements
-again. This table keeps each finding, its severity, the fix that was taken
-and the test or run that covers it. The testbench runs are named by their
-``+test`` plusarg.
+This table keeps each fault found in the plan, its severity, the fix that
+was taken and the test or run that covers it. The testbench runs are named
+by their ``+test`` plusarg.
 
 First round
 -----------
@@ -101,7 +98,9 @@ First round
        middle, double the wires at some cut.
      - high
      - Both broadcast registers sit beside the read-port register. The
-       merge is a running OR at each lane's drop point.
+       merge is a running OR at each lane's drop point, whose partial ORs
+       are kept as nets, because synthesis otherwise rebuilds the chain as
+       a tree at the middle.
      - Global-route congestion of the strip; the floorplan check.
    * - R12
      - The top's two scan chains are five times longer than the lanes'.
