@@ -42,6 +42,13 @@ foreach box $boxes { lappend read_options -blackbox $box }
 if {[info exists ::env(SYNTH_PARAMETERS)]} {
     foreach parameter $::env(SYNTH_PARAMETERS) { lappend read_options -parameter $parameter }
 }
+
+# Name each cell after its unit where asked, for the placement guides of the top
+# Logic is still optimized across the units' borders, and the netlist stays flat.
+set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
+if {$unit_names} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -51,4 +58,4 @@ report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 report_estimate > $out/estimate.txt
-write_netlist $out/synth.v
+write_netlist {*}[expr {$unit_names ? {-flat -paths} : {}}] $out/synth.v

@@ -9,6 +9,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR := laypnr
 PNR_RUN = $(PNR) -exit
 
+# Repair settings of the router's own, which the top's stages source
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # Pictures come from OpenROAD, since the router draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
