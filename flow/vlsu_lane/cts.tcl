@@ -23,11 +23,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew and load, then setup and hold at both corners
+# Hold is repaired to 20 ps: with 10 here and 8 on the global routes, sign-off left +3.1 ps at FF, and hold
+# inside a block reads some picoseconds worse in flat timing across the top than in the block alone.
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -18,7 +18,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
