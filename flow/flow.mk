@@ -146,7 +146,7 @@ $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
 $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/logs
 	@echo "vlsu: synthesis"
-	@$(SYNTH_RUN) vlsu constraints/vlsu.func.sdc $(TOP)/synth -blackbox vlsu_lane $(TOP_RTL) > $(TOP)/logs/synth.log 2>&1 || \
+	@SYNTH_UNIT_NAMES=1 $(SYNTH_RUN) vlsu constraints/vlsu.func.sdc $(TOP)/synth -blackbox vlsu_lane $(TOP_RTL) > $(TOP)/logs/synth.log 2>&1 || \
 	    { tail -20 $(TOP)/logs/synth.log; exit 1; }
 	@python3 flow/vt_share.py $@
 
@@ -158,7 +158,7 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-finish: $(TOP)/final.gds
 
-TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) flow/lib/clock.tcl $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
+TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) flow/lib/clock.tcl $(PNR_SETTINGS) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
     $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib
 $(TOP)/floorplan.stamp: flow/vlsu/floorplan.tcl $(TOP_COMMON) $(TOP)/synth/synth.v FORCE
 	$(stamp)

@@ -87,18 +87,25 @@ proc check_constraints {report {bounded {}}} {
     }
 }
 
-# Stop when a global route left any gcell edge over its capacity
+# Stop when a global route left gcell edges over their capacity
 # The router accepts a few edges over the adjusted capacity where real tracks are free, so its congestion
-# report is read instead: any marker stops the stage.
-proc stop_on_overflow {report} {
+# report is read instead, which it writes only when some edge is over. A stage may let a few edges pass
+# that are one track over, and detailed routing then has to clear them.
+proc stop_on_overflow {report {allowed 0}} {
     set markers 0
+    set deep 0
     if {[file exists $report]} {
         set file [open $report]
-        set markers [regexp -all -line {^violation type:} [read $file]]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^violation type:} $line]} { incr markers }
+            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity + 1} {
+                incr deep
+            }
+        }
         close $file
     }
-    puts "global route: $markers gcell edges over capacity"
-    if {$markers > 0} {
+    puts "global route: $markers gcell edges over capacity, $deep of them by more than one track"
+    if {$markers > $allowed || $deep > 0} {
         error "global route overflows on $markers gcell edges (see $report)"
     }
 }

@@ -5,6 +5,9 @@ open_stage $build place $sdc $top_layer $lane_libraries {SS FF}
 set reports $build/reports
 file mkdir $reports
 
+# Read the router's own repair settings
+source $::env(PNR_SETTINGS)
+
 # Give every local group of a wide clock gate's registers a gate of its own, then legalize the copies
 copy_clock_gates 32 40
 detailed_placement

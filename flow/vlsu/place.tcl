@@ -6,9 +6,10 @@ set reports $build/reports
 file mkdir $reports
 
 # Spread the cells once, so that the chains can follow their places
-# The top's cells fill a ninth of its core. A low density with routability keeps the line, drain and write
-# queue logic from piling up by the memory pins, where global routing otherwise ran at 500% of capacity.
-set density 0.33
+# The top's cells fill a ninth of its core. At a density of 0.33 they spread over 700 um of the strip, and
+# the load wakeup, which drives and hears all eight lanes, landed over u_lane6, 610 um from u_lane0. At 0.5
+# the units gather round the middle and the wakeup sits within 60 um of it.
+set density 0.5
 global_placement -density $density
 
 # Stitch the core chains on clk and the last two chains on hclk by location, after the lanes' 48
