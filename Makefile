@@ -18,7 +18,7 @@ LEVELS := vlsu_lane vlsu
 help:
 	@echo "make ci              the checks that run at every landing (the README's test command)"
 	@echo "make unit            the reference model's unit tests"
-	@echo "make bench-signoff   lock, design, testbench and mutant checks of the sign-off command, both levels"
+	@echo "make bench-signoff   lock, design, testbench, coverage and mutant checks of the sign-off command, both levels"
 	@echo "make flow-ci         the lane through placement with its checks, equivalence and early sign-off checks,"
 	@echo "                     and the top's synthesis with its early sign-off checks"
 	@echo "make bench-4state    every testbench run in the four-state simulator"
@@ -36,7 +36,7 @@ unit:
 bench-signoff:
 	@for level in $(LEVELS); do \
 	    echo "sign-off: lock, design and bench of $$level"; \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	        --out build/signoff-bench/$$level || exit 1; \
 	done
 
