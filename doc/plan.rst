@@ -258,18 +258,25 @@ Strip height. At any cut across the strip, 512 read bits, 576 store bits
 (data and mask) and about 150 control bits run east to west, 1,238 wires.
 They use M4 and M6, with pitches of 0.048 and 0.064 um, which give
 20.8 + 15.6 = 36.5 tracks per micron. At 60% track use a cut needs
-1,238 / (0.6 x 36.5) = 57 um, so the strip is 60 um high. This holds only
+1,238 / (0.6 x 36.5) = 57 um, and the first estimate took 60 um. This holds only
 because both broadcast registers stand beside the read-port register and
 the merge is a running OR. A broadcast register out in the strip, or an
 OR of all eight lanes at the middle, would double the wires at some cut.
 
-The first global route of the top did not bear this count out. Its
-guides cross one vertical cut with up to 2,792 nets, 2.3 times the 1,238
-above, because the buses are not routed as straight bundles and the control
-and scan nets are more than estimated. The 66 um strip then overflowed, and
-the detours cost the line broadcast and the store merge up to 485 ps (run
-record "Top-level clock tree and first global route"). The strip's height,
-or the number of wires along it, is therefore still open.
+The floorplan script counts the lane pins that the strip carries (1,183
+shared wires, 35 more for each lane west or east of the cut, and 120 for
+the command crossing), 1,443 wires in all, and sets the strip at 66.15 um.
+The die is then 851.0 x 171.5 um (4.96:1).
+
+Two things keep the count in the layout. Synthesis would otherwise turn
+the running OR into a tree at the middle and bring each half's four lines
+side by side along the strip, so the partial ORs are kept as nets. The
+placer would otherwise spread the units over most of the strip and put
+the load wakeup far from the middle, so the top is placed at a density of
+0.5, which gathers the units within about 300 um of the middle. The
+busiest cut then carries about 2,100 nets, buffered segments and clock
+nets included, and M2, M4 and M6 stay under half used (run record "Top
+strip: the running OR, the repair price and the wakeup's place").
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +295,9 @@ or the number of wires along it, is therefore still open.
    * - Channels between lanes
      - 10 um (at most 12 um)
    * - Strip
-     - 60 um over the full width
+     - 66.15 um over the full width
    * - Die
-     - about 870 x 175 um (5.0:1), about 152,000 um2
+     - 851.0 x 171.5 um (4.96:1), 145,900 um2
 
 Starting utilization is the area of the standard cells after scan
 replacement plus the macros, over the lane's core area at the floorplan.
