@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/flat.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -45,7 +46,7 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
 # Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff scan-top scan-top-fault size-check size-check-fault
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff flat-timing flat-timing-fault scan-top scan-top-fault size-check size-check-fault
 
 signoff:
 	@failed=""; \
