@@ -9,8 +9,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR := laypnr
 PNR_RUN = $(PNR) -exit
 
-# Repair settings of the router's own, which the top's stages source
+# Repair settings of the router's own, which the top's stages source, and its repair of a routed level
 export PNR_SETTINGS := tools/pnr_settings.tcl
+export PNR_ROUTED_REPAIR := tools/routed_repair.tcl
 
 # Pictures come from OpenROAD, since the router draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
