@@ -28,7 +28,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
 .PHONY: lane-early lane-signoff
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-check top-early top-signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-check top-early top-signoff
 .PHONY: top-congestion
 .PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -156,6 +156,7 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.gds
 
 TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) flow/lib/clock.tcl $(PNR_SETTINGS) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
@@ -170,7 +171,9 @@ $(TOP)/cts.stamp: flow/vlsu/cts.tcl $(TOP_COMMON) $(TOP)/place.odb FORCE
 	$(stamp)
 $(TOP)/route.stamp: flow/vlsu/route.tcl $(TOP_COMMON) $(TOP)/cts.odb FORCE
 	$(stamp)
-$(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/route.odb FORCE
+$(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
+	$(stamp)
+$(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/eco.odb FORCE
 	$(stamp)
 
 $(TOP)/%.odb: $(TOP)/%.stamp

@@ -2,7 +2,7 @@
 
 source flow/vlsu/setup.tcl
 set ::clock_tree_built 1
-open_stage $build route $sdc $top_layer $lane_libraries {SS FF}
+open_stage $build eco $sdc $top_layer $lane_libraries {SS FF}
 set_propagated_clock [all_clocks]
 set reports $build/reports
 

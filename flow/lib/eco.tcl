@@ -1,0 +1,76 @@
+# Repairs on a routed database
+
+# List the load pins whose slew is over the library's limit, from a report written now
+proc find_slow_pins {report} {
+    report_check_types -max_slew -violators > $report
+    set pins {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $file
+    return $pins
+}
+
+# Split the routed nets into slow load pins with buffers along their run
+# Repair leaves a net alone whose long wire comes straight from a block's pin. Each such load gets a buffer
+# every 90 um of the straight way from its driver, placed from the load back, and the net's wires are taken
+# up, so that incremental routing lays them again.
+proc split_slow_nets {pins buffer_cell} {
+    set db_block [ord::get_db_block]
+    set dbu [$db_block getDbUnitsPerMicron]
+    set split 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x1 y1
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
+        set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+        set count [expr {max(1, int(ceil($length / 90.0)) - 1)}]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$db_net getWire]
+        }
+        set target $name
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set share [expr {double($step) / ($count + 1)}]
+            set x [expr {($x1 + $share * ($x2 - $x1)) / $dbu}]
+            set y [expr {($y1 + $share * ($y2 - $y1)) / $dbu}]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $target] -location [list $x $y] \
+                -buffer_name split -net_name split]
+            set target [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction==input"]]
+        }
+        incr split
+    }
+    puts "eco: $split slow nets split, of [llength $pins] pins over the slew limit"
+}
+
+# Route the changes of a repair step, with the capacity of the route stage
+# New buffers beside the lanes' pin edges leave a few edges one track over, which detailed routing cleared
+# without a violation in trials, so up to 20 pass.
+proc route_changes {reports name changes} {
+    set_global_routing_layer_adjustment M2 0.1
+    set_global_routing_layer_adjustment M3-$::top_layer 0.05
+    file delete -force $reports/${name}_congestion.rpt
+    global_route -start_incremental
+    uplevel 1 $changes
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+    stop_on_overflow $reports/${name}_congestion.rpt 20
+    detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64
+}
+
+# Extract the routed wires and read them back from SPEF
+# The slews that the timer reads from the extraction held in memory stayed under the limits on nets that
+# the written SPEF, which sign-off reads, showed up to 90 ps over.
+proc read_routed_parasitics {build kit} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/eco.spef
+    read_spef $build/eco.spef
+}

@@ -1,0 +1,29 @@
+# Top timing repair on the routed database
+
+source flow/vlsu/setup.tcl
+set ::clock_tree_built 1
+open_stage $build route $sdc $top_layer $lane_libraries {SS FF}
+set_propagated_clock [all_clocks]
+set reports $build/reports
+source flow/lib/eco.tcl
+
+# Read the router's own repair settings and commands
+source $::env(PNR_SETTINGS)
+source $::env(PNR_ROUTED_REPAIR)
+
+# Split the nets that are over the slew limit, which repair leaves where a long wire comes from a lane pin
+read_routed_parasitics $build $kit
+set slow_pins [find_slow_pins $reports/eco_slow_pins.txt]
+route_changes $reports eco_split { split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R }
+
+# Repair the last setup and hold misses, without crosstalk
+# The router's own slew repair is left out, since its buffers on nets over the lanes cost more than they
+# mend, and a second incremental route in the session overflowed.
+repair_aim_plain
+repair_routed_setup_hold $kit
+
+# Report on extracted wires
+read_routed_parasitics $build $kit
+report_stage_timing $reports eco
+
+save_stage $build eco
