@@ -2,6 +2,9 @@
 include = "signoff/vlsu.limits.toml"
 design = "designs/vlsu.json"
 
+# The top reads eight lanes and about 80,000 placed cells of its own, so each tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/vlsu/synth/synth.v"
 def = "build/vlsu/final.def"
