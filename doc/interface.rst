@@ -102,7 +102,7 @@ Memory read port
    * - ``mem_rd_rsp_tag``
      - in
      - 14
-     - The tag of the request that it answers.
+     - The tag of the request that it answers. Bits 5:0 are not read.
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready
 are both high. Valid, once raised, stays high with the same payload until
@@ -155,7 +155,7 @@ Memory write port
      - out
      - 14
      - Stream in bits 13:12. Bits 11:0 differ from those of every other
-       outstanding write of the unit.
+       outstanding write of the unit. Bits 11:6 are always 0.
    * - ``mem_wr_rsp_valid``
      - in
      - 1

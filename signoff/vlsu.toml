@@ -30,6 +30,22 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Ports that the design leaves unread or constant by its interface
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every AHB-Lite access is taken as a single transfer, so burst, protection and the NONSEQ/SEQ bit are not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rd_rsp_tag[0]", "mem_rd_rsp_tag[1]", "mem_rd_rsp_tag[2]", "mem_rd_rsp_tag[3]", "mem_rd_rsp_tag[4]", "mem_rd_rsp_tag[5]"]
+reason = "a read tag's line index is not needed: one stream's responses return in request order, and the line descriptor queue gives each line's place"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_wr_req_tag[6]", "mem_wr_req_tag[7]", "mem_wr_req_tag[8]", "mem_wr_req_tag[9]", "mem_wr_req_tag[10]", "mem_wr_req_tag[11]"]
+reason = "bits 11 to 6 of a write tag are zero: the write's own part of the tag is its 6-bit index in the pool of 64"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
