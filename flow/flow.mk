@@ -238,12 +238,12 @@ flow-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory lane-place lane-check lane-equiv check-layout-fault lane-early lane-views top-synth top-early && \
 	echo "flow-ci: PASS in $$(( $$(date +%s) - start )) s" || { echo "flow-ci: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }
 
-# Pictures of the placed levels, drawn at 0.2 um a pixel and averaged down to under 200 kB
+# Pictures of the routed levels, drawn at 0.2 um a pixel and averaged down to under 200 kB
 pictures: $(PICTURES)/vlsu_lane.png $(PICTURES)/vlsu.png
 
 PICTURE_FACTOR_vlsu_lane := 1
 PICTURE_FACTOR_vlsu := 4
-$(PICTURES)/%.png: build/%/place.odb flow/picture.tcl flow/shrink_png.py
+$(PICTURES)/%.png: build/%/final.odb flow/picture.tcl flow/shrink_png.py
 	@mkdir -p $(@D)
 	@BLOCK=$* $(PICTURE_RUN) flow/picture.tcl > build/$*/logs/picture.log 2>&1 || { tail -20 build/$*/logs/picture.log; exit 1; }
 	@python3 flow/shrink_png.py $@ --factor $(PICTURE_FACTOR_$*)
