@@ -46,6 +46,46 @@ what = "constant_output"
 names = ["mem_wr_req_tag[6]", "mem_wr_req_tag[7]", "mem_wr_req_tag[8]", "mem_wr_req_tag[9]", "mem_wr_req_tag[10]", "mem_wr_req_tag[11]"]
 reason = "bits 11 to 6 of a write tag are zero: the write's own part of the tag is its 6-bit index in the pool of 64"
 
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_cdc.acknowledge", "u_cmd_cdc.request", "u_read_path.stale", "u_stream_table.busy", "u_stream_table.last_error"]
+reason = "the command handshake's request and acknowledge, the stale flag and each stream's busy and last-error levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage1", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage2", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "the core reset is synchronized into clk, and into hclk for the command crossing's AHB side"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2"]
+reason = "the AHB reset is synchronized into clk, so that both halves of the command crossing are reset when either reset asserts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.payload_base", "u_cmd_cdc.payload_stride", "u_cmd_cdc.payload_width", "u_cmd_cdc.payload_count", "u_cmd_cdc.payload_stream", "u_cmd_cdc.payload_store", "u_cmd_cdc.payload_clear"]
+reason = "the command's payload is held in hclk registers from before its request rises until the acknowledge returns, and the clk side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.acknowledge_code"]
+reason = "the answer code is held in clk registers until the acknowledge has crossed, and the AHB side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset only gates the port handshakes and the lanes' port handshakes while it is low; the registers behind them are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data is taken only while scan_en is high, which the functional mode holds low; the shift mode times the chains"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
