@@ -1,8 +1,12 @@
 # Repairs on a routed database
 
-# List the load pins whose slew is over the library's limit, from a report written now
-proc find_slow_pins {report} {
+# List the load pins whose slew is within a share of the library's limit, from a report written now
+# The design's limit is tightened for the report alone, since sign-off's own extraction read slews some
+# percent above the router's on the same wires.
+proc find_slow_pins {report share} {
+    set_max_transition [expr {320.0 * (1.0 - $share)}] [current_design]
     report_check_types -max_slew -violators > $report
+    set_max_transition 320.0 [current_design]
     set pins {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {

@@ -11,9 +11,9 @@ source flow/lib/eco.tcl
 source $::env(PNR_SETTINGS)
 source $::env(PNR_ROUTED_REPAIR)
 
-# Split the nets that are over the slew limit, which repair leaves where a long wire comes from a lane pin
+# Split the nets within 10% of the slew limit, which repair leaves where a long wire comes from a lane pin
 read_routed_parasitics $build $kit
-set slow_pins [find_slow_pins $reports/eco_slow_pins.txt]
+set slow_pins [find_slow_pins $reports/eco_slow_pins.txt 0.1]
 route_changes $reports eco_split { split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R }
 
 # Repair the last setup and hold misses, without crosstalk
