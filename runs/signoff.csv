@@ -3,16 +3,16 @@ vlsu_lane,bench_load_latency_cycles,8
 vlsu_lane,bench_read_line_pct,100
 vlsu_lane,bench_release_latency_cycles,1
 vlsu_lane,bench_write_line_pct,100
-vlsu_lane,cell_area_um2,2971
+vlsu_lane,cell_area_um2,3042.77
 vlsu_lane,core_area_um2,8112.95
 vlsu_lane,die_area_um2,8909.84
 vlsu_lane,excepted_endpoints,732
 vlsu_lane,exceptions,6
-vlsu_lane,hold_slack_ns,0.003086
+vlsu_lane,hold_slack_ns,0.015369
 vlsu_lane,max_delays_ns,4.61
 vlsu_lane,period_ns,1.111
-vlsu_lane,power_mw,29.9943
-vlsu_lane,setup_slack_ns,0.027941
+vlsu_lane,power_mw,30.2137
+vlsu_lane,setup_slack_ns,0.031223
 vlsu_lane,synth_cells,16689
 vlsu_lane,timed_endpoints,14790
-vlsu_lane,wire_length_um,156868
+vlsu_lane,wire_length_um,158672
