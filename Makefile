@@ -27,6 +27,11 @@ help:
 	@echo "make model           the ordering models (outside CI)"
 	@echo "make lane-place      the lane partition through placement"
 	@echo "make top-place       the top level through placement, on the lane's views"
+	@echo "make lane-finish     the lane partition to GDS; make lane-views writes its abstract and timing views"
+	@echo "make top-finish      the top level to GDS, with its repair stage on the routed database"
+	@echo "make pictures        pictures of both routed levels; make top-congestion maps the strip's routing"
+	@echo "make scan-top        scan shift through the routed top's 70 chains; make scan-lane for the lane"
+	@echo "make flat-timing     flat timing of the routed top with its eight lanes, SS and FF, both modes"
 	@echo "make signoff         every level to GDS, its whole sign-off run and the project's own checks (outside CI)"
 
 # Reference model

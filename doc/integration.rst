@@ -32,11 +32,12 @@ Views
      - built in CI
    * - Lane abstract and timing views
      - ``make lane-views``, ``build/vlsu_lane/views/``
-     - from the placed lane, estimates
-   * - Placed databases
-     - ``make lane-place``, ``make top-place``
-     - built
-   * - Routed netlist, SPEF, GDS, top-level LEF and Liberty
+     - from the routed lane and its SPEF, one session a corner; figures
+       that rest on the SRAMs' typical-only views are estimates
+   * - Routed databases, netlists, SPEF and GDS of both levels
+     - ``make lane-finish``, ``make top-finish``, ``build/*/final.*``
+     - built; the top's GDS holds the lanes' GDS
+   * - Top-level LEF and Liberty for the chip
      - not yet
      - not built
 

@@ -454,6 +454,34 @@ total by only about 3,400 cells over its accepted range of 12 to 24, so it
 stays at the planned 16. The size is judged again as routed
 ``placed_cells``.
 
+Routed, the levels hold (runs lane S3 and top T17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Routed ``placed_cells``
+   * - ``vlsu_lane``, each
+     - 16,689
+     - 21,861
+   * - ``vlsu``, own logic
+     - 52,343
+     - 77,911
+   * - Total
+     - 185,855
+     - 252,799
+
+The routed unit is 20.4% over the planned 210,000, outside the 10% that
+the project's size check allows. The top's own cells are 4.3 times its
+estimate of 18,000. Its synthesis alone is 2.9 times the estimate: the
+write path (10,700 cells, with the write queue's seven 576-bit entries),
+the range-tag table (10,626) and the load wakeup (8,018) hold more than
+half of it. Routing then adds about 25,600 repeaters, hold buffers and
+clock buffers along the strip. This specification keeps the planned
+210,000 and lists the difference as open, because the top's structure,
+not a sizing parameter, sets it.
+
 Verification
 ------------
 
@@ -492,3 +520,13 @@ reset only lets the AHB side see the end of a core reset one ``hclk``
 cycle earlier, for which this specification gives no figure; and a stuck
 bit in a lane's look-up of a group six places behind its oldest one only
 delays that look-up until the group comes up again.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 09fc1ad, the last change to ``rtl/``,
+which keeps the store merge's partial ORs as nets (see Floorplan). Both
+levels have since been taken to GDS and through a whole sign-off run on
+it. From here on an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. Coverage of lines and
+branches (at least 90%) is checked at every landing, with no exclusion.

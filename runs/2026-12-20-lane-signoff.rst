@@ -95,3 +95,42 @@ The SRAM views are typical-only abstracts, so every figure that rests on
 them is an estimate. Hold at FF has 3 ps to spare, which is thin for a
 block whose flat timing inside the top reads a few picoseconds worse; the
 next lane run raises its hold margin.
+
+Hold margin raised (S3)
+-----------------------
+
+The flow now repairs hold to 20 ps at the tree and on the global routes
+(commit 59cfe0d), and the lane was built again from the same netlist. Its
+whole sign-off run (S3, at commit 8683820) gave SIGNOFF PASS with 28 checks
+passed, after its recorded figures were renewed for the larger cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - S3
+   * - Setup, func SS / TT / FF
+     - +27.9 / +119.1 / +153.7 ps
+     - +31.2 / +120.3 / +153.7 ps
+   * - Setup, shift SS / TT / FF
+     - +38.3 / +107.9 / +145.9 ps
+     - +41.7 / +109.1 / +145.9 ps
+   * - Hold, SS / TT / FF
+     - +25.2 / +11.1 / +3.1 ps
+     - +45.0 / +26.2 / +15.4 ps
+   * - Placed cells, cell area
+     - 20,898, 2,971 um²
+     - 21,861, 3,043 um²
+   * - Static IR drop
+     - 0.55%
+     - 0.55%
+   * - Power in the workload
+     - 30.0 mW
+     - 30.2 mW
+
+The first run of S3 failed only its record check, on the cell area
+(3,043 um² against the recorded 2,971); the figures were recorded again
+(``--record`` over placement, routing, power and slack) and the whole run
+repeated. Inside the top, the flat timing reads this lane's worst hold at
+FF as +18.0 ps.
