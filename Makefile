@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 LEVELS := vlsu_lane vlsu
 
-.PHONY: help ci unit bench-signoff signoff size-check size-check-fault clean
+.PHONY: help ci unit bench-signoff signoff vt-share vt-share-fault size-check size-check-fault clean
 
 help:
 	@echo "make ci              the checks that run at every landing (the README's test command)"
@@ -51,7 +51,7 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
 # Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff flat-timing flat-timing-fault scan-top scan-top-fault size-check size-check-fault
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault
 
 signoff:
 	@failed=""; \
@@ -61,6 +61,19 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# SLVT share of both routed levels, and the check seen to fail on a copy of the top whose cells are all SLVT
+vt-share:
+	python3 flow/vt_share.py build/vlsu_lane/final.def
+	python3 flow/vt_share.py build/vlsu/final.def
+
+vt-share-fault:
+	@mkdir -p build/vt-fault
+	@sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' build/vlsu/final.def > build/vt-fault/final.def
+	@if python3 flow/vt_share.py build/vt-fault/final.def > build/vt-fault/run.log; then \
+	    echo "vt-share-fault: FAIL the check passed a top of SLVT cells"; exit 1; fi
+	@tail -1 build/vt-fault/run.log
+	@echo "vt-share-fault: the check refused a top of SLVT cells"
 
 # Size of the routed unit against the plan, and the check seen to fail on a top that is too small
 size-check:
