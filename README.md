@@ -9,37 +9,53 @@ the group wakeup. Eight copies of the hardened lane partition `vlsu_lane`
 hold the element select, the load and store buffers and the scoreboard
 slices (32 SRAM macros in all).
 
-![Placed top level](runs/pictures/vlsu.png)
+![Routed top level](runs/pictures/vlsu.png)
 
-The design is not signed off. The lane partition is routed to GDS and its
-whole sign-off run gives SIGNOFF PASS. The top level is placed at the real
-clock and its clock tree closes, but its first global route overflows in
-the strip above the lanes and misses timing by 485 ps, so the top has no
-GDS or sign-off run yet (runs/2026-12-20-top-route.rst).
+The design is not signed off. Both levels are routed to GDS. The lane
+partition's whole sign-off run gives SIGNOFF PASS (run lane S3). The top
+level's first whole run (S1, on the GDS of run T16) fails four checks,
+with its last eight checks not yet reported when it was recorded: a setup miss of 11.6 ps at SS in the stream cursors' count
+logic (15 endpoints), one pin 2.9 ps over the slew limit, and two
+configuration gaps (ports that the interface leaves unread or constant, and
+the clock and reset crossings), which are now filled. DRC, LVS, the power
+grid, IR drop, equivalence and every function check passed in that run.
+On the top rebuilt with the final repair stage (T17), those four checks
+pass when run alone (S2: setup +0.9 ps at SS, hold +5.0 ps at FF); a whole
+run of T17 is still to be made.
+The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands
+in `signoff/pending` and under Open items below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Read port line rate, line-aligned unit stride, 8 to 64 bits | 100% | 100% | testbench `workload`, lane sign-off run, commit 0fffb7d |
-| Write port line rate, same windows | 100% | 100% | same |
+| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, top S1 |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +27.9 ps routed; top +0.1 ps after its clock tree, -485 ps at its first global route | lane S2, top T9 (runs/runs.rst) |
-| Hold at SS and FF | slack 0 or more | lane +3.1 ps at FF; top not routed | lane S2 |
-| Static IR drop | lane 0.6%, top 2.4% | lane 0.55%; top not run | lane S2 |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top -11.6 ps in `func` (15 endpoints), +337.5 ps in `shift`; top after the new repair stage +0.9 ps in `func` | lane S3, top S1, top S2 (partial) |
+| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +7.7 ps at FF (+5.0 ps after the new repair stage) | lane S3, top S1, S2 |
+| Flat timing of the top with its lanes, between registers | slack 0 or more | SS setup -25.7 ps, in the top's cursor logic (-9.2 ps after the new repair stage); FF hold +9.1 ps | `make flat-timing` on T16 and T17, runs/flat-timing.csv |
+| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4% | lane 0.55%, top 1.14% | lane S3, top S1 |
+| DRC and LVS | no class beyond a stock block's | both levels clean | lane S3, top S1 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` |
 | Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
-| Channels between lanes | at most 12 um | 10.26 um | top T4 |
-| SLVT share of cells | at most 25% | lane 2.3% placed; top 4.5% synthesized, 28.7% after its clock tree and repair | lane S2, top T9 |
-| Size, placed instances of 8 lanes and the top | about 210,000 | 8 x 20,898 routed + 79,326 placed = 246,510 | lane S2, top T4 |
+| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 851.0 x 171.5 um (4.96:1) | top T16 |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.0%, routed | lane S3, top T16 (`flow/vt_share.py`) |
+| Size, placed instances of 8 lanes and the top | about 210,000 | 8 x 21,861 + 77,911 = 252,799, 20.4% over | lane S3, top T17 (`make size-check`) |
+| Coverage of lines and branches | 90% | 99.4% and 99.4% at the top, 99.6% and 99.4% in the lane | top S1, lane S3, and CI |
+| Mutants caught, all and control | the sign-off command's limits | top 93.3% and 75.0% (28 of 30, 15 of 20); lane 86.7% and 85.0% | top S1, lane S3 |
+
+Runs are listed in [runs/runs.rst](runs/runs.rst); each has its commit
+there. S2 is a run of the structure, crossings, slack and electrical checks
+alone, on the top built again with the repair stage's final settings.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | Design plan and specification: units, pipeline, ordering, floorplan, clocking, budgets, size |
+| [doc/plan.rst](doc/plan.rst) | Design plan and specification: units, pipeline, ordering, floorplan, clocking, budgets, size, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | Interface specification: ports, registers, ordering, reset, rates |
-| [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | What you need to connect the unit, and which views are built |
 | [runs/runs.rst](runs/runs.rst) | Table of the layout runs and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and calls |
@@ -49,14 +65,14 @@ GDS or sign-off run yet (runs/2026-12-20-top-route.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the top (`rtl/top`), the lane (`rtl/lane`), SRAM wrappers (`rtl/mem`) and clock gate, synchronizer and reset wrappers (`rtl/lib`) |
-| `tb/` | Self-checking top-level testbench, and models of the SRAM macros and the clock-gate cell (`tb/models`) |
+| `tb/` | Self-checking top-level testbench, the reset X check, the scan shift benches (`tb/scan`), and models of the SRAM macros and the clock-gate cell (`tb/models`) |
 | `model/` | Python reference model and the two Murphi ordering models |
 | `tests/` | Unit tests of the reference model; `tests/cases` holds their inputs |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, power grid, placement and view scripts per level, and the project's own layout checks |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing, repair and view scripts per level, and the project's own layout checks |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, with the locked limits |
-| `runs/` | Run table, run records, layout pictures and report excerpts |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, with the locked limits and the open items (`signoff/pending`) |
+| `runs/` | Run table, run records, layout pictures, sign-off figures and report excerpts |
 
 ## Needed tools
 
@@ -72,23 +88,43 @@ needs the Debian package `rumur`.
     make ci
 
 This is what `.ci/run` runs at every landing: the reference model's unit
-tests, the sign-off command's lock, design, testbench and mutant checks at both
-levels, every testbench run again in the four-state simulator, a
-four-state check that no control output is unknown after reset, the lane
-flow through placement with its own checks and an equivalence proof of its
-netlist, and the sign-off command's early checks at both levels. It took
-16 to 19 minutes on 15 cores in the last clean-clone runs. Results go to
-`build/`.
+tests, the sign-off command's lock, design, testbench, coverage and mutant
+checks at both levels, every testbench run again in the four-state
+simulator, a four-state check that no control output is unknown after
+reset, the lane flow through its views with its own checks and an
+equivalence proof of its placed netlist, and the sign-off command's early
+checks at both levels. It took 18 minutes on 15 cores in the last
+clean-clone run. Results go to `build/`.
 
-Other targets: `make signoff` (every level to GDS, its whole sign-off run
-and the project's own checks, outside CI), `make model` (ordering models),
-`make lane-place`, `make top-place` (layout of each level through
-placement), `make help`.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+sign-off command whole at each level, and then the project's own checks:
+the scan shift through every chain of both levels (`scan-lane`,
+`scan-top`), the four-state reset check (`xcheck`), the flat timing of the
+top with its lanes (`flat-timing`) and the routed size (`size-check`),
+each also on a damaged input that it must refuse. It runs outside CI and
+takes about three hours, most of it in the top's DRC. Other targets:
+`make model` (ordering models), `make lane-finish`, `make top-finish`
+(layout of each level to GDS), `make pictures`, `make help`.
 
 ## Open items
 
-Items not met stand in `signoff/pending` with their figure and cause: the
-unit's size, the top's SLVT share after its clock tree, and the routing of
-the strip above the lanes, which keeps the top from GDS. Two mutants of the
-sign-off command's draw survive; the plan's verification section says why
-no check at the ports can show them.
+Items not met stand in `signoff/pending` with their figure and cause:
+
+- The unit's routed size is 252,799 placed instances against about
+  210,000. The lanes are smaller than planned and the top's own cells are
+  4.3 times its estimate.
+- Flat timing of the top with its lanes misses by 9.2 ps at SS in the
+  stream cursors' count logic, about 26 gates deep, where the top's own
+  sign-off reads +0.9 ps. Its port paths are reported, not judged, since a
+  flat session counts the lanes' registers into the mean clock arrival
+  that the port budgets start from; they read -3.7 ps of hold at FF.
+
+The top's first whole sign-off run (S1) failed on structure, crossings,
+slack and electrical. On the top rebuilt with the final repair stage
+(T17), those four checks pass in run S2, which ran them alone; a whole
+run of T17 has not been made. SLVT, the strip's routing and the top's GDS, open before, are now
+met. Two mutants of the general draw survive at the top; the plan's
+verification section says why no check at the ports can show them. The
+SRAM views are typical-only abstracts, so figures that rest on them
+(timing through the SRAMs, power and IR drop inside the lanes) are
+estimates.
