@@ -13,17 +13,18 @@ slices (32 SRAM macros in all).
 
 The design is not signed off. Both levels are routed to GDS. The lane
 partition's whole sign-off run gives SIGNOFF PASS (run lane S3). The top
-level's first whole run (S1, on the GDS of run T16) fails four checks,
-with its last eight checks not yet reported when it was recorded: a setup miss of 11.6 ps at SS in the stream cursors' count
-logic (15 endpoints), one pin 2.9 ps over the slew limit, and two
-configuration gaps (ports that the interface leaves unread or constant, and
-the clock and reset crossings), which are now filled. DRC, LVS, the power
-grid, IR drop, equivalence and every function check passed in that run.
-On the top rebuilt with the final repair stage (T17), those four checks
-pass when run alone (S2: setup +0.9 ps at SS, hold +5.0 ps at FF); a whole
-run of T17 is still to be made.
-The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands
-in `signoff/pending` and under Open items below.
+level's first whole run (S1, on the GDS of run T16) fails four checks, with
+its last eight checks not yet reported when it was recorded: a setup miss
+of 11.6 ps at SS in the stream cursors' count logic (15 endpoints), one pin
+2.9 ps over the slew limit, and two configuration gaps (ports that the
+interface leaves unread or constant, and the clock and reset crossings),
+which are now filled. DRC, LVS, the power grid, IR drop, equivalence and
+every function check passed in that run. On the top rebuilt with the final
+repair stage (T17), those four checks pass when run alone (S2: setup +0.9
+ps at SS, hold +5.0 ps at FF); a whole run of T17 is still to be made.
+
+The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
+`signoff/pending` and under Open items below.
 
 ## Targets and results
 
