@@ -94,7 +94,7 @@ checks at both levels, every testbench run again in the four-state
 simulator, a four-state check that no control output is unknown after
 reset, the lane flow through its views with its own checks and an
 equivalence proof of its placed netlist, and the sign-off command's early
-checks at both levels. It took 18 minutes on 15 cores in the last
+checks at both levels. It took 20 minutes on 15 cores in the last
 clean-clone run. Results go to `build/`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
