@@ -116,8 +116,11 @@ that stock blocks break too. LVS traced the metal and vias to the cells'
 and lanes' pins, since the kit has no LVS deck. The top holds 77,875
 placed cells besides the lanes. The run's last checks (routing, clocks,
 sdc, constrained, exceptions, levels, goals and record) had not reported
-after three hours, with the exception audit of the ``shift`` mode at SS
-still running, when this record was written; they are not judged here.
+after three and a half hours, when this record was written, and are not
+judged here. Their constraint audits ran one at a time: the one of the
+``shift`` mode at SS took 84 minutes, and the one of ``func`` at SS had
+run for 15 minutes. A whole run of the top therefore takes well over four
+hours, most of it in DRC and these audits.
 
 After the run
 -------------
