@@ -101,9 +101,10 @@ clean-clone run. Results go to `build/`.
 sign-off command whole at each level, and then the project's own checks:
 the scan shift through every chain of both levels (`scan-lane`,
 `scan-top`), the four-state reset check (`xcheck`), the flat timing of the
-top with its lanes (`flat-timing`) and the routed size (`size-check`),
-each also on a damaged input that it must refuse. It runs outside CI and
-takes about three hours, most of it in the top's DRC. Other targets:
+top with its lanes (`flat-timing`), the SLVT share of both levels
+(`vt-share`) and the routed size (`size-check`), each also on a damaged
+input that it must refuse. It runs outside CI and takes more than five
+hours, most of it in the top's DRC and constraint audits. Other targets:
 `make model` (ordering models), `make lane-finish`, `make top-finish`
 (layout of each level to GDS), `make pictures`, `make help`.
 
