@@ -29,6 +29,7 @@ help:
 	@echo "make top-place       the top level through placement, on the lane's views"
 	@echo "make lane-finish     the lane partition to GDS; make lane-views writes its abstract and timing views"
 	@echo "make top-finish      the top level to GDS, with its repair stage on the routed database"
+	@echo "make top-views       the routed top's abstract and its timing model at each corner, for the chip"
 	@echo "make pictures        pictures of both routed levels; make top-congestion maps the strip's routing"
 	@echo "make scan-top        scan shift through the routed top's 70 chains; make scan-lane for the lane"
 	@echo "make flat-timing     flat timing of the routed top with its eight lanes, SS and FF, both modes"
@@ -51,7 +52,7 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
 # Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff top-views flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault
 
 signoff:
 	@failed=""; \

@@ -28,7 +28,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
 .PHONY: lane-early lane-signoff
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-check top-early top-signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-check top-early top-signoff top-views
 .PHONY: top-congestion
 .PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -158,6 +158,7 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.gds
+top-views: $(TOP)/views/vlsu.lef
 
 TOP_COMMON := flow/vlsu/setup.tcl $(FLOW_LIB) flow/lib/clock.tcl $(PNR_SETTINGS) $(TOP_SDC) $(LANE)/views/vlsu_lane.lef \
     $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/views/vlsu_lane_fast.lib
@@ -174,6 +175,9 @@ $(TOP)/route.stamp: flow/vlsu/route.tcl $(TOP_COMMON) $(TOP)/cts.odb FORCE
 $(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
 	$(stamp)
 $(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/eco.odb FORCE
+	$(stamp)
+
+$(TOP)/views.stamp: flow/vlsu/views.tcl $(TOP_COMMON) $(TOP)/final.odb FORCE
 	$(stamp)
 
 $(TOP)/%.odb: $(TOP)/%.stamp
@@ -193,6 +197,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(LANE)/final.gds
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/stream.log 2>&1 || \
 	    { tail -20 $(TOP)/logs/stream.log; exit 1; }
 	@! grep -E '^\[ERROR\]' $(TOP)/logs/stream.log
+
+# Views of the routed top for the chip: the abstract, and a timing model for each corner in a session of its own
+$(TOP)/views/vlsu.lef: $(TOP)/views.stamp
+	$(call route_stage,$(TOP),flow/vlsu/views.tcl,views_slow,VIEW_CORNER=SS)
+	$(call route_stage,$(TOP),flow/vlsu/views.tcl,views_typical,VIEW_CORNER=TT)
+	$(call route_stage,$(TOP),flow/vlsu/views.tcl,views_fast,VIEW_CORNER=FF)
+$(TOP)/views/vlsu_slow.lib $(TOP)/views/vlsu_typical.lib $(TOP)/views/vlsu_fast.lib: $(TOP)/views/vlsu.lef ;
 
 # Map the strip's routing demand from the top's first global route, with its worst bins
 # The guides are written even when the route stage stops on overflow, so the map needs only that step.
