@@ -7,8 +7,9 @@ the core's L2 slice, on its north edge, and the eight arithmetic lanes,
 along its south edge. Every port is described in the interface
 specification, and the floorplan, clocking and budgets in the design plan.
 
-The design is not signed off yet. Clock trees, routing and GDS are still
-to come, so the hand-off views below are not all built.
+The design is not signed off yet: what is open stands in the README and
+in ``signoff/pending``. Both levels are routed to GDS, and the views below
+are built from the routed databases.
 
 Views
 -----
@@ -37,9 +38,40 @@ Views
    * - Routed databases, netlists, SPEF and GDS of both levels
      - ``make lane-finish``, ``make top-finish``, ``build/*/final.*``
      - built; the top's GDS holds the lanes' GDS
-   * - Top-level LEF and Liberty for the chip
-     - not yet
-     - not built
+   * - Top-level abstract and timing views for the chip
+     - ``make top-views``, ``build/vlsu/views/vlsu.lef`` and
+       ``vlsu_slow.lib``, ``vlsu_typical.lib``, ``vlsu_fast.lib``
+     - built from the routed top and its SPEF, with the lanes' views, one
+       session a corner, from a copy of the ``func`` constraints without
+       the input drivers; see below
+
+The top-level views
+-------------------
+
+``vlsu.lef`` is the block's abstract: an outline of 851.04 x 171.45 um,
+signal pins on M4 to M7 at the edges that the floorplan gives them, and
+``VDD`` and ``VSS`` as straps on M9, which is where your grid joins the
+block. The block uses M1 to M7 for signals and M8 and M9 for its supply.
+
+The Liberty models time every signal pin against ``clk`` or ``hclk`` at the
+slow, typical and fast corners, one model written per session, so that
+the fast model holds the fast clock-to-output. They are written from the
+``func`` constraints with ``scan_en`` left free, so scan paths are in
+them too. Three things to know when you use them:
+
+- The model writer leaves out exceptions that are given with ``-through``
+  or ``-to``. Of the block's, that drops the setup cut to ``scan_out`` in
+  ``func`` and the cuts of ``scan_en`` between the two clocks, which only
+  makes those checks harder, and the bound to the lanes' reset pins,
+  behind which the bound from ``rst_n`` still stands: ``rst_n`` has a
+  setup arc against each clock and no hold arc.
+- The input drivers are not in the models, so your own drivers are timed
+  once; the output loads are yours as well.
+- The area in the models (50,202 um2) is the area of the top's own cells.
+  Use the outline above for the block's footprint (145,911 um2).
+
+Timing through the SRAMs rests on their typical-only views, so those
+figures are estimates at every corner.
 
 Connecting the memory side
 --------------------------
