@@ -103,10 +103,16 @@ the scan shift through every chain of both levels (`scan-lane`,
 `scan-top`), the four-state reset check (`xcheck`), the flat timing of the
 top with its lanes (`flat-timing`), the SLVT share of both levels
 (`vt-share`) and the routed size (`size-check`), each also on a damaged
-input that it must refuse. It runs outside CI and takes more than five
+input that it must refuse. It also writes the routed top's abstract and
+its timing model at each corner for the chip (`top-views`; see the
+integration notes). It runs outside CI and takes more than five
 hours, most of it in the top's DRC and constraint audits. Other targets:
 `make model` (ordering models), `make lane-finish`, `make top-finish`
-(layout of each level to GDS), `make pictures`, `make help`.
+(layout of each level to GDS), `make top-views`, `make pictures`,
+`make help`. The layout steps repeat exactly: built again from the top's
+synthesis in a separate folder, with the same lane, the top's routed
+database, DEF and SPEF of run T17 came out byte for byte the same, in 18
+minutes.
 
 ## Open items
 
