@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
