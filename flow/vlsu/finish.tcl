@@ -6,7 +6,8 @@ open_stage $build eco $sdc $top_layer $lane_libraries {SS FF}
 set_propagated_clock [all_clocks]
 set reports $build/reports
 
-# Fill the rows
+# Fill the rows, with the widest decap cells first as the platform's own fill list has them
+# One- and two-site fillers alone made 1.8 million instances of the top, most of its database.
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
