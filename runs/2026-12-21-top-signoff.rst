@@ -166,3 +166,60 @@ The remaining checks were not run on T17, so it has no whole sign-off run
 yet. Flat timing of T17 (``runs/flat-timing.csv``) still misses by 9.2 ps
 at SS in the cursor logic, 10 ps worse than the top's own sign-off on the
 lane views reads there; scan shift through its 70 chains passes.
+
+Second whole run, on T17
+------------------------
+
+The sign-off command ran whole on the GDS of T17 (S4, ``--record``, 8
+jobs, commit 84e8981). It was stopped after 4 hours 17 minutes, before its
+verdict, because its last checks could not end within the session. By
+then 21 checks had passed and 3 were not applicable; none had failed:
+
+- passed: lock, size, structure, design, bench, coverage, equiv,
+  placement, crossings, gatesim, rtl, mutants, lvs, grid, macros, drc (0
+  beyond the 17 rules that stock blocks break), electrical (13 of 13),
+  parasitics, slack (42 of 42), corners, power;
+- not applicable: frozen, rebuilt, antenna;
+- not reported: ir, routing, clocks, sdc, constrained, exceptions,
+  levels, goals, record. IR drop passed in S1 on T16 at 1.14%; sdc,
+  constrained and exceptions pass on the synthesized netlist in every CI
+  run; none of the nine has been judged on the routed top.
+
+The slack figures equal those of S2 (the same database). The stop came in
+the constraint audit of ``func`` at SS.
+
+Why a whole run took so long
+----------------------------
+
+The run's log folders show each OpenROAD session of the command starting
+only when the one before it had ended: the six timing sessions ran one
+after another from 04:51 to 06:04, the audit of ``shift`` at SS from
+06:11 to 07:55 (104 minutes), the audit of ``func`` at SS from 07:57,
+and the routing check's tiles one at a time in between. The command sizes
+each such session by the database it opens, and lets several run side by
+side only while their estimates fit the machine's memory. The top's
+database, as the command writes it, was 499 MB, so one session filled the
+estimate alone.
+
+Two thirds of that database were fill: the finish stage filled the rows
+with one- and two-site fillers only, 1.8 million instances. The finish
+stage now places the kit's decap cells first, widest first, as the
+platform's own fill list does, and the fillers only in the gaps that
+remain. Built that way (run T18, commit fae5a1c, from the routed database
+of T17; the same DEF as built at 1753fd5, on which S5 below ran), the top holds 317,631 instances in all (106,766 of them
+``DECAPx10``), its DEF falls from 288 to 160 MB, and the database the
+command reads from 499 to 171 MB. The netlist and the wiring are the
+same: the router's check after the fill found no violation, and fill holds
+no signal pin.
+
+The slack and electrical checks alone on T18 (S5) took 13.5 minutes, where
+S2 took 56, with all six timing sessions running side by side. Both
+passed, with the figures of S2: setup +0.9 ps at SS in ``func`` and hold
++5.0 ps at FF. A whole run of T18 still has one long session in it, the
+audit of ``func`` at SS, which counts the paths at each of the top's
+2,626 ports once before and once after the exceptions: in S4 it had
+counted 1,112 ports of its first pass after 31 minutes, and in a stopped
+``--only`` run beside S4 its second pass went at about 20 ports a minute,
+so it needs about three and a half hours alone. A whole run of T18 should therefore end in
+about four and a half hours, if started first in a session. DRC of T18,
+whose fill differs from T17's, is not judged yet.

@@ -13,15 +13,21 @@ slices (32 SRAM macros in all).
 
 The design is not signed off. Both levels are routed to GDS. The lane
 partition's whole sign-off run gives SIGNOFF PASS (run lane S3). The top
-level's first whole run (S1, on the GDS of run T16) fails four checks, with
-its last eight checks not yet reported when it was recorded: a setup miss
-of 11.6 ps at SS in the stream cursors' count logic (15 endpoints), one pin
-2.9 ps over the slew limit, and two configuration gaps (ports that the
-interface leaves unread or constant, and the clock and reset crossings),
-which are now filled. DRC, LVS, the power grid, IR drop, equivalence and
-every function check passed in that run. On the top rebuilt with the final
-repair stage (T17), those four checks pass when run alone (S2: setup +0.9
-ps at SS, hold +5.0 ps at FF); a whole run of T17 is still to be made.
+level has no whole run with a verdict yet. Its first whole run (S1, on
+run T16) failed four checks (a setup miss of 11.6 ps at SS, one pin 2.9
+ps over the slew limit, and two configuration gaps, now filled). On the
+rebuilt top (T17) those four pass (S2: setup +0.9 ps at SS, hold +5.0 ps
+at FF), and a second whole run (S4) passed every one of the 21 checks
+that reported, DRC, LVS, power grid, equivalence and every function check
+among them, before it was stopped after 4 h 17 min. Its nine last checks
+(ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
+record) are not judged on the routed top. The command had run its
+sessions on the top one at a time, since it sizes each by the database,
+and 1.8 million fillers made up most of it; the top is now filled with
+decap cells first (T18), which shrinks that database to 171 MB and lets
+the sessions run side by side (S5: slack and electrical pass in 13.5
+minutes with the same figures). A whole run of T18 should take about four
+and a half hours.
 
 The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
 `signoff/pending` and under Open items below.
@@ -33,11 +39,11 @@ The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
 | Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, top S1 |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top -11.6 ps in `func` (15 endpoints), +337.5 ps in `shift`; top after the new repair stage +0.9 ps in `func` | lane S3, top S1, top S2 (partial) |
-| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +7.7 ps at FF (+5.0 ps after the new repair stage) | lane S3, top S1, S2 |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top -11.6 ps in `func` (15 endpoints), +337.5 ps in `shift`; top after the new repair stage +0.9 ps in `func`, +336.6 ps in `shift` | lane S3, top S1, top S2, S4 and S5 (not whole) |
+| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +7.7 ps at FF (+5.0 ps after the new repair stage) | lane S3, top S1, S2, S4, S5 |
 | Flat timing of the top with its lanes, between registers | slack 0 or more | SS setup -25.7 ps, in the top's cursor logic (-9.2 ps after the new repair stage); FF hold +9.1 ps | `make flat-timing` on T16 and T17, runs/flat-timing.csv |
 | Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4% | lane 0.55%, top 1.14% | lane S3, top S1 |
-| DRC and LVS | no class beyond a stock block's | both levels clean | lane S3, top S1 |
+| DRC and LVS | no class beyond a stock block's | both levels clean; the top's decap fill (T18) not yet checked | lane S3, top S1 and S4 |
 | Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` |
 | Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
 | Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 851.0 x 171.5 um (4.96:1) | top T16 |
@@ -48,7 +54,9 @@ The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); each has its commit
 there. S2 is a run of the structure, crossings, slack and electrical checks
-alone, on the top built again with the repair stage's final settings.
+alone, on the top built again with the repair stage's final settings; S5
+one of slack and electrical alone on the decap-filled top T18. S4 is a
+whole run of T17 that was stopped before its verdict.
 
 ## Documents
 
@@ -105,8 +113,11 @@ top with its lanes (`flat-timing`), the SLVT share of both levels
 (`vt-share`) and the routed size (`size-check`), each also on a damaged
 input that it must refuse. It also writes the routed top's abstract and
 its timing model at each corner for the chip (`top-views`; see the
-integration notes). It runs outside CI and takes more than five
-hours, most of it in the top's DRC and constraint audits. Other targets:
+integration notes). It runs outside CI. The top's whole run is
+expected to take about four and a half hours, most of it in the
+constraint audit of `func` at SS, which searches from each of the top's
+2,626 ports twice (S4 on T17, before the decap fill, was on course for over seven
+hours and was stopped). Other targets:
 `make model` (ordering models), `make lane-finish`, `make top-finish`
 (layout of each level to GDS), `make top-views`, `make pictures`,
 `make help`. The layout steps repeat exactly: built again from the top's
@@ -129,8 +140,11 @@ Items not met stand in `signoff/pending` with their figure and cause:
 
 The top's first whole sign-off run (S1) failed on structure, crossings,
 slack and electrical. On the top rebuilt with the final repair stage
-(T17), those four checks pass in run S2, which ran them alone; a whole
-run of T17 has not been made. SLVT, the strip's routing and the top's GDS, open before, are now
+(T17), those four checks pass in run S2, which ran them alone. The whole
+run of T17 (S4) was stopped before its verdict with 21 checks passed and
+none failed; ir, routing, clocks, sdc, constrained, exceptions, levels,
+goals and record are not judged on the routed top, and DRC not on the
+decap-filled T18. SLVT, the strip's routing and the top's GDS, open before, are now
 met. Two mutants of the general draw survive at the top; the plan's
 verification section says why no check at the ports can show them. The
 SRAM views are typical-only abstracts, so figures that rest on them
