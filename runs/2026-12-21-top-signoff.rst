@@ -223,3 +223,11 @@ counted 1,112 ports of its first pass after 31 minutes, and in a stopped
 so it needs about three and a half hours alone. A whole run of T18 should therefore end in
 about four and a half hours, if started first in a session. DRC of T18,
 whose fill differs from T17's, is not judged yet.
+
+Flat timing of T18 (``make flat-timing``, ``runs/flat-timing.csv``) reads
+-9.4 ps of setup at SS between registers in the cursor logic (11
+endpoints; -9.2 ps on T17) and +9.1 ps of hold at FF between registers.
+The top's own extraction, with the decap cells in the rows, differs from
+T17's, which is the only input that changed; sign-off's own extraction
+gave both tops the same slack. The port paths read -2.8 ps of hold at FF
+(7 ports), reported and not judged.

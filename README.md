@@ -41,7 +41,7 @@ The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
 | Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top -11.6 ps in `func` (15 endpoints), +337.5 ps in `shift`; top after the new repair stage +0.9 ps in `func`, +336.6 ps in `shift` | lane S3, top S1, top S2, S4 and S5 (not whole) |
 | Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +7.7 ps at FF (+5.0 ps after the new repair stage) | lane S3, top S1, S2, S4, S5 |
-| Flat timing of the top with its lanes, between registers | slack 0 or more | SS setup -25.7 ps, in the top's cursor logic (-9.2 ps after the new repair stage); FF hold +9.1 ps | `make flat-timing` on T16 and T17, runs/flat-timing.csv |
+| Flat timing of the top with its lanes, between registers | slack 0 or more | SS setup -25.7 ps, in the top's cursor logic (-9.2 ps after the new repair stage, -9.4 ps with the decap fill); FF hold +9.1 ps | `make flat-timing` on T16, T17 and T18, runs/flat-timing.csv (T18) |
 | Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4% | lane 0.55%, top 1.14% | lane S3, top S1 |
 | DRC and LVS | no class beyond a stock block's | both levels clean; the top's decap fill (T18) not yet checked | lane S3, top S1 and S4 |
 | Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` |
@@ -132,11 +132,13 @@ Items not met stand in `signoff/pending` with their figure and cause:
 - The unit's routed size is 252,799 placed instances against about
   210,000. The lanes are smaller than planned and the top's own cells are
   4.3 times its estimate.
-- Flat timing of the top with its lanes misses by 9.2 ps at SS in the
-  stream cursors' count logic, about 26 gates deep, where the top's own
-  sign-off reads +0.9 ps. Its port paths are reported, not judged, since a
-  flat session counts the lanes' registers into the mean clock arrival
-  that the port budgets start from; they read -3.7 ps of hold at FF.
+- Flat timing of the top with its lanes misses by 9.4 ps at SS in the
+  stream cursors' count logic (11 endpoints, T18; 9.2 ps on T17, whose
+  extraction differs only by the fill), about 26 gates deep, where the
+  top's own sign-off reads +0.9 ps. Its port paths are reported, not
+  judged, since a flat session counts the lanes' registers into the mean
+  clock arrival that the port budgets start from; they read -2.8 ps of
+  hold at FF (7 ports; -3.7 ps on T17).
 
 The top's first whole sign-off run (S1) failed on structure, crossings,
 slack and electrical. On the top rebuilt with the final repair stage
