@@ -76,15 +76,25 @@ vt-share-fault:
 	@tail -1 build/vt-fault/run.log
 	@echo "vt-share-fault: the check refused a top of SLVT cells"
 
-# Size of the routed unit against the plan, and the check seen to fail on a top that is too small
+# Size of the routed unit against the plan, by kind for each level, and both checks seen to fail
 size-check:
+	python3 flow/size_breakdown.py
 	python3 flow/size_check.py
 
 size-check-fault:
 	@mkdir -p build/size-fault
+	@head -n 60000 build/vlsu_lane/final.def > build/size-fault/final.def
+	@if python3 flow/size_breakdown.py --lane-def build/size-fault/final.def > build/size-fault/breakdown.log; then \
+	    echo "size-check-fault: FAIL the breakdown passed a lane DEF cut off in its components"; exit 1; fi
+	@grep FAIL build/size-fault/breakdown.log
+	@if python3 flow/size_breakdown.py --top-def build/size-fault/missing.def > build/size-fault/breakdown.log; then \
+	    echo "size-check-fault: FAIL the breakdown passed a missing top DEF"; exit 1; fi
+	@grep FAIL build/size-fault/breakdown.log
 	@echo '{"figures": {"placed_cells": 1000}}' > build/size-fault/report.json
-	@if python3 flow/size_check.py --top build/size-fault/report.json; then echo "size-check-fault: FAIL the check passed a top of 1,000 cells"; exit 1; fi
-	@echo "size-check-fault: the check refused a top of 1,000 cells"
+	@if python3 flow/size_check.py --top build/size-fault/report.json > build/size-fault/check.log; then \
+	    echo "size-check-fault: FAIL the check passed a top of 1,000 cells"; exit 1; fi
+	@tail -1 build/size-fault/check.log
+	@echo "size-check-fault: the breakdown refused a cut and a missing DEF, and the check refused a top of 1,000 cells"
 
 clean:
 	rm -rf build/*

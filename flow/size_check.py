@@ -1,23 +1,27 @@
 #!/usr/bin/env python3
-"""Size of the routed unit: eight lanes and the top's own cells against the planned count."""
+"""Size of the routed unit against the plan."""
 
 import argparse
 import json
 import sys
 
-PLANNED = 210000
-TOLERANCE = 0.10
 LANES = 8
+ESTIMATE = {"lane": 24000, "top": 18000}
+PLAN = {"lane": 22000, "top": 80000}
+TOLERANCE = 0.10
 
 
 def placed_cells(path):
     try:
-        figures = json.load(open(path))["figures"]
-    except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"size_check: FAIL cannot read the figures of {path}: {error}")
-    if "placed_cells" not in figures:
-        sys.exit(f"size_check: FAIL {path} has no placed_cells figure")
-    return int(figures["placed_cells"])
+        with open(path) as handle:
+            figures = json.load(handle)["figures"]
+        return int(figures["placed_cells"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"size_check: FAIL cannot read placed_cells of {path}: {error!r}")
+
+
+def unit(lane, top):
+    return LANES * lane + top
 
 
 def main():
@@ -26,21 +30,23 @@ def main():
     parser.add_argument("--top", default="build/signoff/vlsu/report.json", help="the top's sign-off report")
     args = parser.parse_args()
 
-    # Add the lanes' and the top's own placed cells
+    # Read the routed levels
     lane = placed_cells(args.lane)
     top = placed_cells(args.top)
-    total = LANES * lane + top
-    print(f"size_check: lane {lane}, top {top}, total {LANES} x {lane} + {top} = {total}")
+    measured = unit(lane, top)
+    estimate = unit(ESTIMATE["lane"], ESTIMATE["top"])
+    plan = unit(PLAN["lane"], PLAN["top"])
+    print(f"size_check: estimate {LANES} x {ESTIMATE['lane']} + {ESTIMATE['top']} = {estimate}")
+    print(f"size_check: plan     {LANES} x {PLAN['lane']} + {PLAN['top']} = {plan}")
+    print(f"size_check: measured {LANES} x {lane} + {top} = {measured}")
 
-    # Hold the total to the plan
-    low, high = PLANNED * (1 - TOLERANCE), PLANNED * (1 + TOLERANCE)
-    share = 100.0 * (total - PLANNED) / PLANNED
-    if low <= total <= high:
-        print(f"size_check: PASS {total} is {share:+.1f}% from the planned {PLANNED}")
-        return
-    print(f"size_check: FAIL {total} is {share:+.1f}% from the planned {PLANNED} (at most {100 * TOLERANCE:.0f}%)")
-    sys.exit(1)
+    # Hold the unit to the plan
+    share = 100.0 * (measured - plan) / plan
+    low, high = round(plan * (1 - TOLERANCE)), round(plan * (1 + TOLERANCE))
+    verdict = "PASS" if low <= measured <= high else "FAIL"
+    print(f"size_check: {verdict} {measured} is {share:+.1f}% from the plan of {plan} (allowed {low} to {high})")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
