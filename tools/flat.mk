@@ -7,19 +7,26 @@ FLAT_SESSIONS ?= SS:func SS:shift FF:func FF:shift
 FLAT_THREADS := 4
 FLAT_TIMEOUT_S := 600
 FLAT_PATHS := 5
-FLAT_LANE_NETLIST ?= build/vlsu_lane/final.v
-FLAT_LANE_SPEF ?= build/vlsu_lane/final.spef
 
-# The routed top with its parasitics, or with FLAT_PLACED=1 the placed top without any (not a sign-off result)
+# Netlists and parasitics of the sign-off runs of both levels
+# These are the netlists and extractions that the sign-off command times, so the flat figures can be set beside
+# its own. CORNER in a SPEF path stands for the session's corner.
+FLAT_SIGNOFF_TOP ?= build/signoff/vlsu
+FLAT_SIGNOFF_LANE ?= build/signoff/vlsu_lane
+FLAT_LANE_NETLIST ?= $(FLAT_SIGNOFF_LANE)/layout/final.v
+FLAT_LANE_SPEF ?= $(FLAT_SIGNOFF_LANE)/parasitics/CORNER.spef
+
+# The top of the sign-off run, or with FLAT_PLACED=1 the placed top without parasitics (not a sign-off result)
 ifeq ($(FLAT_PLACED),1)
 FLAT_TOP_NETLIST ?= build/vlsu/place.v
 FLAT_TOP_SPEF ?=
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
 else
-FLAT_TOP_NETLIST ?= build/vlsu/final.v
-FLAT_TOP_SPEF ?= build/vlsu/final.spef
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_TOP)/parasitics/CORNER.spef
 endif
+
+# Sign-off slacks of the top on the lanes' views, set beside the flat ones
+FLAT_SIGNOFF_TIMING ?= $(FLAT_SIGNOFF_TOP)/timing
 
 # Kit Liberty of each corner: the flow's slow files and their fast twins
 FLAT_LIBERTY_SS = $(KIT_LIBERTY)
@@ -35,7 +42,13 @@ flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_RESULT)
 	@missing=0; \
-	for input in $(FLAT_INPUTS) $(FLAT_LIBERTY_SS) $(FLAT_LIBERTY_FF); do \
+	for session in $(FLAT_SESSIONS); do \
+	    corner=$${session%:*}; \
+	    for input in $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(subst CORNER,$$corner,$(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)); do \
+	        test -s $$input || { echo "flat-timing: FAIL missing $$input, which the sign-off run of its level writes"; missing=1; }; \
+	    done; \
+	done; \
+	for input in $(FLAT_LIBERTY_SS) $(FLAT_LIBERTY_FF); do \
 	    test -s $$input || { echo "flat-timing: FAIL missing $$input"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ]
@@ -46,9 +59,10 @@ flat-timing:
 	    echo "flat-timing: $$corner $$mode ..."; \
 	    begin=$$(date +%s); \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$folder FLAT_PATHS=$(FLAT_PATHS) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
-	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(subst CORNER,$$corner,$(FLAT_TOP_SPEF))" \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(subst CORNER,$$corner,$(FLAT_LANE_SPEF)) \
 	    FLAT_LIBERTY="$$( [ $$corner = SS ] && echo '$(FLAT_LIBERTY_SS)' || echo '$(FLAT_LIBERTY_FF)' )" \
+	    OMP_NUM_THREADS=$(FLAT_THREADS) \
 	        timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(FLAT_THREADS) -exit tools/flat_timing.tcl > $$folder/session.log 2>&1; \
 	    status=$$?; seconds=$$(( $$(date +%s) - begin )); \
 	    echo "exit_status $$status" >> $$folder/summary.txt; \
@@ -59,7 +73,8 @@ flat-timing:
 	    else echo "flat-timing: $$corner $$mode took $$seconds s" | tee -a $$folder/session.log; fi; \
 	done
 	@python3 flow/flat_report.py $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(subst :,-,$(session))) \
-	    --csv $(FLAT_RESULT) --target $(FLAT_TARGET) --commit $$(git rev-parse --short HEAD)
+	    --csv $(FLAT_RESULT) --target $(FLAT_TARGET) --commit $$(git rev-parse --short HEAD) \
+	    --signoff-timing $(FLAT_SIGNOFF_TIMING)
 
 # Run the check on two damaged inputs and see it fail on each
 # One run lacks the lane's SPEF. The other ties u_lane3's clock pin low in a copy of the top netlist, which
@@ -69,10 +84,10 @@ flat-timing-fault:
 	@rm -rf $(FLAT_FAULT); mkdir -p $(FLAT_FAULT)
 	@test -s $(FLAT_TOP_NETLIST) || { echo "flat-timing-fault: FAIL missing $(FLAT_TOP_NETLIST)"; exit 1; }
 	@echo "flat-timing-fault: a run without the lane's SPEF"
-	@if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=SS:func FLAT_LANE_SPEF=$(FLAT_FAULT)/missing.spef \
+	@if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=SS:func FLAT_LANE_SPEF=$(FLAT_FAULT)/missing/CORNER.spef \
 	    FLAT_BUILD=$(FLAT_FAULT)/spef FLAT_RESULT=$(FLAT_FAULT)/spef.csv FLAT_TARGET=flat-timing-fault \
 	    > $(FLAT_FAULT)/spef.log 2>&1; then echo "flat-timing-fault: FAIL the check passed without the lane's SPEF"; exit 1; fi
-	@grep -q 'FAIL missing $(FLAT_FAULT)/missing.spef' $(FLAT_FAULT)/spef.log || \
+	@grep -q 'FAIL missing $(FLAT_FAULT)/missing/SS.spef' $(FLAT_FAULT)/spef.log || \
 	    { echo "flat-timing-fault: FAIL the check stopped for another cause, see $(FLAT_FAULT)/spef.log"; exit 1; }
 	@grep -m 1 'FAIL missing' $(FLAT_FAULT)/spef.log
 	@echo "flat-timing-fault: a run with u_lane3's clock tied low"

@@ -56,11 +56,75 @@ foreach lane $lanes {
 }
 puts "flat: parasitics read after [elapsed] s"
 
+# Count the port budgets from the top's own registers
+# The constraints take their reference from the sign-off helper's at_mean_arrival, the register nearest the mean
+# clock arrival. Here it would find the lanes' registers too, while the top's sign-off sees the lanes as blocks
+# and averages over the top's registers alone. So each reference that the constraints store (at_clk, at_hclk)
+# is replaced by the top register nearest that mean, measured with the helper's own arrivals (in ps).
+proc top_reference {clock} {
+    global lanes
+    set arrivals [::clock_arrival::sinks $clock]
+    if {[dict size $arrivals] == 0} {
+        error "no clock arrival at the registers of $clock"
+    }
+    set offsets {}
+    dict for {corner pins} $arrivals {
+        set top {}
+        set all {}
+        dict for {pin time} $pins {
+            lappend all $time
+            set name [get_full_name $pin]
+            if {[lindex [split $name /] 0] ni $lanes} {
+                dict set top $pin $time
+            }
+        }
+        if {[dict size $top] == 0} {
+            error "no register of the top on $clock"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+        dict for {pin time} $top {
+            dict lappend offsets $pin [expr {abs($time - $mean)}]
+        }
+        record ${clock}_top_registers [dict size $top]
+        record ${clock}_lane_registers [expr {[llength $all] - [dict size $top]}]
+        record ${clock}_top_mean_ps [format %.1f $mean]
+        record ${clock}_all_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+    }
+    set ranked [lmap {pin gaps} $offsets { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+    record ${clock}_reference $name
+    record ${clock}_reference_ps [format %.1f [dict get $arrivals [lindex [dict keys $arrivals] 0] $pin]]
+    return $pin
+}
+
+proc replace_reference {variable unused operation} {
+    upvar #0 $variable words
+    set at [lsearch -exact $words -clock]
+    if {$at < 0} {
+        error "$variable holds no clock: $words"
+    }
+    set clock [lindex $words $at+1]
+    set at [lsearch -exact $words -reference_pin]
+    record ${clock}_helper_reference [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
+    set words [list -clock $clock -reference_pin [top_reference $clock]]
+    dict set ::referenced $clock 1
+}
+
+set referenced {}
+foreach variable {at_clk at_hclk} {
+    trace add variable ::$variable write replace_reference
+}
+
 # Read the mode's constraints as sign-off does, after the tree
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc constraints/vlsu.$mode.sdc
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    if {![dict exists $referenced [get_full_name $clock]]} {
+        error "the constraints took no port reference for [get_full_name $clock]"
+    }
+}
 
 # Derate the SRAMs by 10%, as the lane's constraints do
 # The top's constraints carry the 5% of every cell and net, but the SRAMs sit inside the lanes, whose own
@@ -71,23 +135,33 @@ set_timing_derate -late -cell_delay 1.10 $srams
 puts "flat: constraints read after [elapsed] s"
 
 # Count loaded drivers without parasitics and nets whose loads are not joined to their driver
-# Outputs that drive nothing (unused SRAM read bits, adder carries) have no wire, so they are left out.
+# Outputs and input ports that drive nothing (unused SRAM read bits, adder carries, inputs that the top never
+# reads) have no wire, so they are left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated} $annotation] || ![regexp {Found (\d+) partially} $annotation -> partial]} {
     error "cannot read the parasitic annotation report"
 }
-set unannotated 0
+set unannotated {}
 foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation] 1] "\n"] {
     set name [string trim $line]
     if {$name eq ""} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
-        incr unannotated
+    if {$pin ne ""} {
+        set loaded [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1}]
+    } else {
+        set port [get_ports -quiet $name]
+        set loaded [expr {$port eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0}]
+    }
+    if {$loaded} {
+        lappend unannotated $name
     }
 }
-record unannotated_drivers $unannotated
+set listing [open $out/unannotated.txt w]
+puts $listing [join $unannotated \n]
+close $listing
+record unannotated_drivers [llength $unannotated]
 record partial_drivers $partial
 
 # Stop on unclocked registers, loops and unconstrained endpoints
@@ -117,9 +191,7 @@ if {[llength $open] > 0} {
     error "[llength $open] unconstrained endpoints, such as [lindex $open 0] (see $out/unconstrained.txt)"
 }
 
-# Sort a path by where its data runs: in the top alone, inside one lane, or across a lane's edge
-# Paths from or to a port are kept apart, because their budgets count from the mean arrival over every
-# register, the lanes' included, where sign-off of the top counts only the top's own registers.
+# Sort a path by where its data runs: in the top alone, inside one lane, across a lane's edge, or from or to a port
 proc path_kind {end} {
     global lanes
     set start [get_property $end startpoint]
@@ -161,12 +233,16 @@ foreach {side check} {max setup min hold} {
         set failing($kind) 0
         set count($kind) 0
     }
+    set listing [open $out/${check}_endpoints.tsv w]
     foreach end $ends {
         set kind [path_kind $end]
+        puts $listing [join [list $kind [ps [$end slack]] [get_full_name [$end pin]] \
+            [get_full_name [get_property $end startpoint]]] \t]
         incr count($kind)
         if {[$end slack] < 0} { incr failing($kind) }
         if {[llength $picked($kind)] < $path_count} { lappend picked($kind) $end }
     }
+    close $listing
 
     set report [open $out/${check}_paths.txt w]
     foreach kind $kinds {
