@@ -2,10 +2,13 @@
 
 KIT_UPDATE := build/kit-update
 KIT_COPY := $(KIT_UPDATE)/asap7
+LANE_ECO := build/vlsu_lane_eco
 ECO_FAULT := build/eco-fault
 
+# The frozen lane is read by its full path, so that make takes it as given and never rebuilds it from here
+LANE_FROZEN := $(abspath $(LANE))
 
-.PHONY: kit-update kit-update-fault
+.PHONY: kit-update kit-update-fault lane-eco lane-eco-views
 
 # Updated copy of the kit
 kit-update: $(KIT_COPY)/dont_use.txt
@@ -35,3 +38,39 @@ kit-update-fault:
 	    echo "kit-update-fault: the update refused the kit without its $$damage"; \
 	done
 
+# Lane ECO on the frozen routed lane: banned cells swapped on the frozen kit, then repair, routing and fill
+# on the updated kit, in a session each
+lane-eco: $(LANE_ECO)/final.gds lane-eco-views
+
+ECO_RUN = ECO_BUILD=$(LANE_ECO) KIT_COPY=$(KIT_COPY)
+
+$(LANE_ECO)/swap.odb: flow/vlsu_lane/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(LANE_FROZEN)/final.odb \
+    $(LANE_FROZEN)/final.spef
+	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_swap.tcl,kit_swap,$(ECO_RUN))
+	@grep -h "^eco:" $(LANE_ECO)/logs/kit_swap.log
+
+$(LANE_ECO)/final.odb: flow/vlsu_lane/kit_eco.tcl eco/kit.tcl flow/lib/eco.tcl $(LANE_ECO)/swap.odb
+	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco.tcl,kit_eco,$(ECO_RUN))
+	@grep -h "^eco:" $(LANE_ECO)/logs/kit_eco.log
+$(LANE_ECO)/final.def $(LANE_ECO)/final.v $(LANE_ECO)/final.spef: $(LANE_ECO)/final.odb ;
+
+# Stream the ECO lane's GDS as the frozen flow does
+$(LANE_ECO)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT_LEF) --reference-dir $(abspath $(LANE_ECO)) > /dev/null
+$(LANE_ECO)/final.gds: $(LANE_ECO)/final.def $(LANE_ECO)/klayout.lyt
+	@echo "vlsu_lane_eco: stream"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT_RUN) -rd design_name=vlsu_lane -rd in_def=$(LANE_ECO)/final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE_ECO)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LANE_ECO)/logs/stream.log 2>&1 || \
+	    { tail -20 $(LANE_ECO)/logs/stream.log; exit 1; }
+	@! grep -E '^\[ERROR\]' $(LANE_ECO)/logs/stream.log
+
+# Abstract and timing views of the ECO lane, a session a corner
+lane-eco-views: $(LANE_ECO)/views/vlsu_lane.lef
+
+$(LANE_ECO)/views/vlsu_lane.lef: flow/vlsu_lane/kit_eco_views.tcl $(LANE_ECO)/final.odb
+	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_slow,$(ECO_RUN) VIEW_CORNER=SS)
+	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_typical,$(ECO_RUN) VIEW_CORNER=TT)
+	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_fast,$(ECO_RUN) VIEW_CORNER=FF)

@@ -28,7 +28,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
 .PHONY: lane-early lane-signoff
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-check top-early top-signoff top-views
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-repair top-finish top-check top-early top-signoff top-views
 .PHONY: top-congestion
 .PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -156,7 +156,7 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
+top-repair: $(TOP)/eco.odb
 top-finish: $(TOP)/final.gds
 top-views: $(TOP)/views/vlsu.lef
 
