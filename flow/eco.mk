@@ -8,7 +8,7 @@ ECO_FAULT := build/eco-fault
 # The frozen lane is read by its full path, so that make takes it as given and never rebuilds it from here
 LANE_FROZEN := $(abspath $(LANE))
 
-.PHONY: kit-update kit-update-fault lane-eco lane-eco-views
+.PHONY: kit-update kit-update-fault lane-eco lane-eco-views banned-check banned-check-fault frozen-check frozen-check-fault
 
 # Updated copy of the kit
 kit-update: $(KIT_COPY)/dont_use.txt
@@ -74,3 +74,32 @@ $(LANE_ECO)/views/vlsu_lane.lef: flow/vlsu_lane/kit_eco_views.tcl $(LANE_ECO)/fi
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_slow,$(ECO_RUN) VIEW_CORNER=SS)
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_typical,$(ECO_RUN) VIEW_CORNER=TT)
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_fast,$(ECO_RUN) VIEW_CORNER=FF)
+
+# Acceptance: no banned cell in the ECO netlist
+banned-check: $(LANE_ECO)/final.v
+	python3 flow/check_banned.py $(LANE_ECO)/final.v
+
+# Count the banned cells of the frozen lane, then plant an SLVT XOR2xp5 and an OA333 and see the check refuse them
+banned-check-fault:
+	@mkdir -p $(ECO_FAULT)
+	@python3 flow/check_banned.py $(LANE_FROZEN)/final.v | tail -1 | sed 's/^/frozen lane: /'
+	@sed -e '0,/XOR2x2_ASAP7_75t_SL /s//XOR2xp5_ASAP7_75t_SL /' -e '0,/OA33x2_ASAP7_75t_R /s//OA333x1_ASAP7_75t_R /' \
+	    $(LANE_FROZEN)/final.v > $(ECO_FAULT)/planted.v
+	@if python3 flow/check_banned.py $(ECO_FAULT)/planted.v > $(ECO_FAULT)/planted.log; then \
+	    echo "banned-check-fault: FAIL the check passed a netlist with planted banned cells"; exit 1; fi
+	@grep -h "x \|FAIL" $(ECO_FAULT)/planted.log
+	@echo "banned-check-fault: the check refused the netlist with planted banned cells"
+
+# Acceptance: outline, rows, pins and SRAM placements of the ECO lane as frozen
+frozen-check: $(LANE_ECO)/final.def
+	python3 flow/check_frozen.py vlsu_lane $(LANE_FROZEN)/final.def $(LANE_ECO)/final.def
+
+# Move the store buffer's SRAM in a copy of the frozen lane and see the check refuse it
+frozen-check-fault:
+	@mkdir -p $(ECO_FAULT)
+	@sed -E '/^ *- u_store_buffer\.u_macro /s/\( ([0-9]+) ([0-9]+) \)/( \11 \2 )/' $(LANE_FROZEN)/final.def > $(ECO_FAULT)/moved.def
+	@if cmp -s $(LANE_FROZEN)/final.def $(ECO_FAULT)/moved.def; then echo "frozen-check-fault: FAIL the copy is undamaged"; exit 1; fi
+	@if python3 flow/check_frozen.py vlsu_lane $(LANE_FROZEN)/final.def $(ECO_FAULT)/moved.def > $(ECO_FAULT)/moved.log; then \
+	    echo "frozen-check-fault: FAIL the check passed a moved SRAM"; exit 1; fi
+	@grep -h "macro\|FAIL" $(ECO_FAULT)/moved.log
+	@echo "frozen-check-fault: the check refused the lane with a moved SRAM"
