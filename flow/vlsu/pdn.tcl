@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Build the mesh above the lanes on M7, M8 and M9, with the supply pins on M9
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+# The M7 pitch is a ninth of the lanes' pitch of 104.544 um, and the offset puts a VDD strap over the middle
+# of each lane's M6 supply stripes, where each lane draws its 43 mA. With a 10.8 um pitch the nearest strap
+# lay 5 to 6 um away, and the drop along the lanes' stripes took the top over its 2.4% on VDD.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 11.616 -offset 10.246
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
