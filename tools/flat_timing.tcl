@@ -47,6 +47,12 @@ if {[llength $lanes] != 8} {
 }
 puts "flat: linked vlsu with [llength $lanes] lanes after [elapsed] s"
 
+# Time the inputs of a gate one by one, as sign-off does
+# By default the router times inputs that carry one signal as switching together, which the sign-off timer
+# does not model. Left on, it alone put the cursor logic's setup several ps below sign-off's figure.
+set_joint_inputs 0
+record gate_inputs one_by_one
+
 # Read the top's parasitics, then the lane's once for each copy
 if {$top_spef ne ""} {
     read_spef $top_spef
