@@ -29,14 +29,14 @@ read_spef $build/swap.spef
 report_stage_timing $reports kit_before
 puts "eco: before repair, [string trim [exec cat $reports/kit_before_wns.txt]]"
 
-# Repair on global routes within the outline, with the frozen cells held in place
-# Only new and resized cells move in legalization, so the rest of the routing stays as it is.
+# Repair on the extracted wires within the outline, with the frozen cells held in place
+# Only new and resized cells move in legalization, so the rest of the routing stays as it is. Hold is aimed
+# at 10 ps, not the route stage's 20, because a 20 ps aim on these wires put in 401 hold buffers in a trial.
 remove_fillers
 route_changes $reports kit_eco {
-    estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 20
+    repair_timing -hold -hold_margin 10
     hold_unchanged $build/frozen_cells.tsv
 }
 release_unchanged
