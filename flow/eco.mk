@@ -42,7 +42,7 @@ kit-update-fault:
 # on the updated kit, in a session each
 lane-eco: $(LANE_ECO)/final.gds lane-eco-views
 
-ECO_RUN = ECO_BUILD=$(LANE_ECO) KIT_COPY=$(KIT_COPY)
+ECO_RUN = FROZEN_BUILD=$(LANE_FROZEN) ECO_BUILD=$(LANE_ECO) KIT_COPY=$(KIT_COPY)
 
 $(LANE_ECO)/swap.odb: flow/vlsu_lane/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(LANE_FROZEN)/final.odb \
     $(LANE_FROZEN)/final.spef
