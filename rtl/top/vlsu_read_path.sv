@@ -90,6 +90,12 @@ module vlsu_read_path
   logic [6:0]               count;
   logic                     last;
   logic [5:0]               offset_step;
+  logic [5:0]               line_room;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [6:0]               room_count;
+  logic                     room_last;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [5:0]               line_stride;
 
   logic                     west_gclk;
   logic                     east_gclk;
@@ -176,7 +182,26 @@ module vlsu_read_path
     .last         (last)
   );
 
-  assign offset_step = count[5:0] * stride[line_stream][5:0];
+  // Take the room alone from a copy that never reaches the end of the group
+  // A remaining count of 127 is above every room, so this copy's count is the room.
+  vlsu_run_length u_room_length (
+    .offset       (replay_offset[line_stream]),
+    .stride_short (stride[line_stream][6:0]),
+    .unit_up      (unit_up[line_stream]),
+    .unit_down    (unit_down[line_stream]),
+    .long_stride  (long_stride[line_stream]),
+    .width        (width[line_stream]),
+    .remaining    (7'd127),
+    .count        (room_count),
+    .last         (room_last)
+  );
+
+  // Multiply both candidates for the count and pick by the end of group
+  // The remaining count is known early, so the compare inside the run length
+  // no longer sits in front of the multiply.
+  assign line_room = room_count[5:0];
+  assign line_stride = stride[line_stream][5:0];
+  assign offset_step = last ? remaining[5:0] * line_stride : line_room * line_stride;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin

@@ -14,13 +14,20 @@ module vlsu_run_length (
 
   logic [6:0] room_up;
   logic [6:0] room_down;
+  logic       last_up;
+  logic       last_down;
+  logic       last_long;
   logic [5:0] negated;
   logic [5:0] magnitude;
   logic [5:0] limit;
   logic [8:0] multiple [1:7];
   logic [7:1] in_line;
   logic [6:0] room_short;
-  logic [6:0] room;
+  logic       last_short;
+  logic [6:0] count_up;
+  logic [6:0] count_down;
+  logic [6:0] count_long;
+  logic [6:0] count_short;
 
   // Unit strides fill the line up or down from the first element
   assign room_up = (7'd64 - {1'b0, offset}) >> width;
@@ -55,20 +62,42 @@ module vlsu_run_length (
     end
   end
 
-  // Choose by stride class, then cut at the end of the group
+  // Read the end of the group straight from the fit flags
+  // The flags fall from element 1 upwards, because the multiples grow with k,
+  // so the group ends in this line when the element before the last one fits.
   always_comb begin
-    if (unit_up) begin
-      room = room_up;
-    end else if (unit_down) begin
-      room = room_down;
-    end else if (long_stride) begin
-      room = 7'd1;
-    end else begin
-      room = room_short;
+    last_short = remaining <= 7'd1;
+    for (int k = 1; k <= 7; k++) begin
+      if (remaining == 7'(k + 1)) begin
+        last_short = in_line[k];
+      end
     end
   end
 
-  assign last = room >= remaining;
-  assign count = last ? remaining : room;
+  // Cut each class at the end of the group
+  assign last_up = room_up >= remaining;
+  assign last_down = room_down >= remaining;
+  assign last_long = remaining <= 7'd1;
+  assign count_up = last_up ? remaining : room_up;
+  assign count_down = last_down ? remaining : room_down;
+  assign count_long = last_long ? remaining : 7'd1;
+  assign count_short = last_short ? remaining : room_short;
+
+  // Choose by stride class last
+  always_comb begin
+    if (unit_up) begin
+      count = count_up;
+      last = last_up;
+    end else if (unit_down) begin
+      count = count_down;
+      last = last_down;
+    end else if (long_stride) begin
+      count = count_long;
+      last = last_long;
+    end else begin
+      count = count_short;
+      last = last_short;
+    end
+  end
 
 endmodule

@@ -33,13 +33,31 @@ module vlsu_stream_cursor (
   logic [10:0] short_step [1:8];
   logic [10:0] stride_step;
   logic [9:0]  unit_step;
-  logic [47:0] delta;
+  logic [47:0] address_step;
+  logic        step_down;
   logic [47:0] next_address;
   logic [6:0]  group_size;
   logic [6:0]  next_group_size;
   logic [6:0]  left_in_group;
-  logic [5:0]  run_offset;
+  logic [5:0]  count_step;
+  logic [5:0]  line_slot [0:3];
+  logic [5:0]  up_slot [0:3];
+  logic [5:0]  down_slot [0:3];
+  logic [6:0]  slot_count;
+  logic        partial_slot;
+  logic [6:0]  room_up;
+  logic [6:0]  room_down;
+  logic [5:0]  short_offset_at [1:8];
+  logic [8:1]  step_select;
+  logic [8:1]  short_select;
+  logic [5:0]  short_offset;
   logic [6:0]  run_remaining;
+  logic [6:0]  up_count;
+  logic [6:0]  down_count;
+  logic [6:0]  other_count;
+  logic        up_last;
+  logic        down_last;
+  logic        other_last;
   logic [6:0]  run_count;
   logic        run_last;
 
@@ -53,31 +71,42 @@ module vlsu_stream_cursor (
   assign short_step[8] = {short_step[1][7:0], 3'd0};
   assign short_step[7] = short_step[8] - short_step[1];
 
+  // Select with one flat level, since the count matches one value at most
+  assign step_select[1] = count[3:0] == 4'd1 || count[3:0] == 4'd0 || count[3:0] > 4'd8;
+
   always_comb begin
-    stride_step = short_step[1];
+    for (int k = 2; k <= 8; k++) begin
+      step_select[k] = count[3:0] == 4'(k);
+    end
+  end
+
+  always_comb begin
+    stride_step = 11'd0;
     for (int k = 1; k <= 8; k++) begin
-      if (count[3:0] == 4'(k)) begin
-        stride_step = short_step[k];
-      end
+      stride_step = stride_step | ({11{step_select[k]}} & short_step[k]);
     end
   end
 
   // Step to the first element of the next request
   assign unit_step = {3'd0, count} << width;
 
+  // Step down as the inverted unit step plus a carry in, so no negation
+  // stands between count and the address add
+  assign step_down = !unit_up && unit_down;
+
   always_comb begin
     if (unit_up) begin
-      delta = {38'd0, unit_step};
+      address_step = {38'd0, unit_step};
     end else if (unit_down) begin
-      delta = 48'd0 - {38'd0, unit_step};
+      address_step = ~{38'd0, unit_step};
     end else if (long_stride) begin
-      delta = {{16{stride[31]}}, stride};
+      address_step = {{16{stride[31]}}, stride};
     end else begin
-      delta = {{37{stride_step[10]}}, stride_step};
+      address_step = {{37{stride_step[10]}}, stride_step};
     end
   end
 
-  assign next_address = address + delta;
+  assign next_address = address + address_step + {47'd0, step_down};
 
   // Elements left in the group after this request
   assign group_size = (groups_left == 14'd0) ? last_count : 7'd64;
@@ -86,28 +115,79 @@ module vlsu_stream_cursor (
 
   always_comb begin
     if (!primed) begin
-      run_offset = address[5:0];
       run_remaining = (last_group == 14'd0) ? last_count : 7'd64;
     end else if (group_last) begin
-      run_offset = next_address[5:0];
       run_remaining = next_group_size;
     end else begin
-      run_offset = next_address[5:0];
       run_remaining = left_in_group;
     end
   end
 
-  vlsu_run_length u_run_length (
-    .offset       (run_offset),
+  // Room of a unit stride for each width
+  // A unit step moves the element slot (offset >> width) by count, and the
+  // bytes below the first element stay put. Working in slots for every width
+  // at once keeps both shifts of the offset off the path from count.
+  assign count_step = primed ? count[5:0] : 6'd0;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      line_slot[w] = address[5:0] >> w;
+      up_slot[w] = (line_slot[w] + count_step) & (6'h3f >> w);
+      down_slot[w] = (line_slot[w] - count_step) & (6'h3f >> w);
+    end
+  end
+
+  assign slot_count = 7'd64 >> width;
+  assign partial_slot = (address[5:0] & ~(6'h3f << width)) != 6'd0;
+  assign room_up = slot_count - {1'b0, up_slot[width]} - {6'd0, partial_slot};
+  assign room_down = {1'b0, down_slot[width]} + 7'd1;
+  assign up_last = room_up >= run_remaining;
+  assign down_last = room_down >= run_remaining;
+  assign up_count = up_last ? run_remaining : room_up;
+  assign down_count = down_last ? run_remaining : room_down;
+
+  // Add every short step ahead and pick by count, as the stride step does
+  always_comb begin
+    for (int k = 1; k <= 8; k++) begin
+      short_offset_at[k] = address[5:0] + short_step[k][5:0];
+    end
+  end
+
+  assign short_select = primed ? step_select : 8'd0;
+
+  always_comb begin
+    short_offset = primed ? 6'd0 : address[5:0];
+    for (int k = 1; k <= 8; k++) begin
+      short_offset = short_offset | ({6{short_select[k]}} & short_offset_at[k]);
+    end
+  end
+
+  // Run length of the other strides
+  vlsu_run_length u_run_other (
+    .offset       (short_offset),
     .stride_short (stride[6:0]),
-    .unit_up      (unit_up),
-    .unit_down    (unit_down),
+    .unit_up      (1'b0),
+    .unit_down    (1'b0),
     .long_stride  (long_stride),
     .width        (width),
     .remaining    (run_remaining),
-    .count        (run_count),
-    .last         (run_last)
+    .count        (other_count),
+    .last         (other_last)
   );
+
+  // Choose by stride class last
+  always_comb begin
+    if (unit_up) begin
+      run_count = up_count;
+      run_last = up_last;
+    end else if (unit_down) begin
+      run_count = down_count;
+      run_last = down_last;
+    end else begin
+      run_count = other_count;
+      run_last = other_last;
+    end
+  end
 
   // Walk state
   always_ff @(posedge clk) begin
