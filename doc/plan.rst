@@ -574,13 +574,64 @@ read:
      - The largest release latency over the same groups.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
-20 in control logic. The testbench catches 28 and 15 of them. Two of the
-general draw survive, and no check at the ports can show them: a first
-stage of the AHB side's copy of the core reset synchronizer that is never
-reset only lets the AHB side see the end of a core reset one ``hclk``
-cycle earlier, for which this specification gives no figure; and a stuck
-bit in a lane's look-up of a group six places behind its oldest one only
-delays that look-up until the group comes up again.
+20 in control logic, the same ones in every run. The testbench catches 29
+and 17 of them (96.7% and 85.0%). Three mutants that survived earlier
+runs are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw number)
+     - Caught by
+   * - The first stage of the AHB side's copy of the core reset
+       synchronizer is never reset (23)
+     - Run ``core_reset``, which reads ``UNIT_STATUS`` in every ``hclk``
+       cycle after an idle core reset ends
+   * - A release of one stream also writes another stream's next free
+       place in a lane's queue of released groups (102)
+     - Run ``streams``, which holds each stream in turn at the lanes until
+       its released groups fill their queues, while the next stream's
+       groups are released and must finish
+   * - The group count of one range-tag entry is loaded with one in every
+       cycle (111)
+     - Run ``overlap``, with a load trailing an older store at the stated
+       line rate, whose first entry lies above thirteen that older stores
+       hold
+
+The core reset reaches the AHB side through the two-flop reset synchronizer
+into ``hclk`` and then the two-flop status synchronizer (see Clocks, resets
+and test). When ``rst_n`` rises between two rising edges of ``hclk``,
+``CORE_RESET`` therefore reads 1 in every data phase that ends at one of
+the first four rising edges after it and 0 from the fifth on. The
+testbench reads ``UNIT_STATUS`` in every cycle from the release and checks
+this count, so a synchronizer that lets the release through one edge early
+fails.
+
+Four mutants survive. One of them cannot change any behaviour. The flag
+that store slot 14 or 15 is free, stuck at one where the slot pool's
+leading-one detector joins slots 12 to 15 (106), only changes the
+detector's ``found`` output when no slot is free, and leaves its index as
+it is. A slot is allocated
+only when the count of free slots exceeds the reserve, and that count is
+set to 16 with the map at reset and moves with it on every allocation and
+return, so the flag is never used while no slot is free.
+
+The other three change only timing that this specification leaves free.
+A stuck bit in a lane's look-up of the record of a group six places behind
+its stream's oldest released group (29) postpones that look-up until the
+oldest group has gone, or repeats a look-up of a record already known.
+Records do not change while their group waits, so the words and their
+order stay the same and only the cycle in which a word is offered can
+move. That needs seven released groups of one stream waiting in one lane,
+which takes the lanes holding the stream back or bank conflicts stalling
+its reads, and the latency limit applies to neither case. Two
+mutants change which range-tag entry a store group joins: stream 3 judges
+whether its youngest entry is in use from the entry two places below it
+(98), or a stream's youngest entry is taken as its spare, so that groups
+share an entry only until the spare is refilled (109). Both change how
+many entries a store stream holds and how soon a younger overlapping group
+may start, and no ordering outcome or stated rate. The specification gives
+no figure for either, so no check of it can catch them.
 
 RTL freeze
 ----------
