@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/flat.mk
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
