@@ -78,3 +78,49 @@ proc read_routed_parasitics {build kit} {
     write_spef $build/eco.spef
     read_spef $build/eco.spef
 }
+
+# Remove the hold buffers that paths failing setup can spare
+# Hold repair on global-route estimates can put a chain of buffers on a path whose routed hold then has far
+# more in hand than it needs. On each path that fails setup, the hold buffers are taken out in turn while the
+# worst hold slack through them, less their delays, stays above the margin.
+proc remove_spare_hold_buffers {margin} {
+    set spare {}
+    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 0.0 -sort_by_slack] {
+        set room {}
+        set chain {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+            set input [get_pins -of_objects $cell -filter "direction==input"]
+            set delay [expr {[get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall]}]
+            set slack [get_property $pin slack_min]
+            if {$room eq "" || $slack < $room} { set room $slack }
+            lappend chain [list [get_full_name $cell] $delay]
+        }
+        if {$room eq ""} continue
+        set room [expr {$room - $margin}]
+        foreach link [lsort -real -decreasing -index 1 $chain] {
+            lassign $link name delay
+            if {$delay > $room || [dict exists $spare $name]} continue
+            dict set spare $name [get_full_name [get_property $path_end endpoint]]
+            set room [expr {$room - $delay}]
+        }
+    }
+
+    # Take each buffer out alone and clear the wires of the joined net
+    dict for {name endpoint} $spare {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+        remove_buffers $name
+        foreach load $loads {
+            set db_net [[sta::sta_to_db_pin $load] getNet]
+            if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$db_net getWire]
+            }
+        }
+        puts "eco: removed $name, a hold buffer on the way to $endpoint"
+    }
+    puts "eco: [dict size $spare] spare hold buffers removed"
+}

@@ -11,10 +11,16 @@ source flow/lib/eco.tcl
 source $::env(PNR_SETTINGS)
 source $::env(PNR_ROUTED_REPAIR)
 
-# Split the nets within 10% of the slew limit, which repair leaves where a long wire comes from a lane pin
+# Take out the hold buffers that paths failing setup can spare, keeping 10 ps of hold
+# The route stage repairs hold on global-route estimates, which put up to five buffers on some chaining
+# inputs of the east lanes. Routed, those had 80 ps of hold in hand at FF and missed setup at SS by 130 ps.
+# Then split the nets within 10% of the slew limit, which repair leaves where a long wire comes from a lane pin
 read_routed_parasitics $build $kit
 set slow_pins [find_slow_pins $reports/eco_slow_pins.txt 0.1]
-route_changes $reports eco_split { split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R }
+route_changes $reports eco_split {
+    remove_spare_hold_buffers 10.0
+    split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R
+}
 
 # Repair the last setup and hold misses, without crosstalk
 # The router's own slew repair is left out, since its buffers on nets over the lanes cost more than they
