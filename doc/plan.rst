@@ -636,9 +636,18 @@ no figure for either, so no check of it can catch them.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 09fc1ad, the last change to ``rtl/``,
-which keeps the store merge's partial ORs as nets (see Floorplan). Both
-levels have since been taken to GDS and through a whole sign-off run on
-it. From here on an RTL change needs a reason from a report, a review or a
-failing test, and its commit names that reason. Coverage of lines and
-branches (at least 90%) is checked at every landing, with no exclusion.
+The RTL was frozen at commit 09fc1ad, which keeps the store merge's
+partial ORs as nets (see Floorplan). Both levels were then taken to GDS
+and through a whole sign-off run on it. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names
+that reason. Coverage of lines and branches (at least 90%) is checked at
+every landing, with no exclusion.
+
+One change has been made since, in commit e0235b8, the last change to
+``rtl/``. The top's whole run S6 passed setup at SS by only 0.9 ps, and
+flat timing missed by 9.4 ps, on paths from ``u_stream_table.unit_up``
+into the stream cursors' ``count``. The stream cursor and the read path
+now work out the next run for every stride class in parallel and select
+by class last. No port, register or latency changed. The old and new
+modules were proven equal over matched registers with Yosys, and the
+testbench, coverage and mutant checks pass on the new RTL.
