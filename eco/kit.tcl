@@ -173,3 +173,13 @@ proc count_markers {report} {
     close $file
     return $count
 }
+
+# Drop the congestion markers that an earlier global route left in the database
+# An incremental route that overflows nowhere stores none, and its report then repeats the old markers.
+proc drop_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        puts "eco: dropped [$category getMarkerCount] congestion markers of an earlier global route"
+        odb::dbMarkerCategory_destroy $category
+    }
+}
