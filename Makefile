@@ -34,7 +34,10 @@ help:
 	@echo "make pictures        pictures of both routed levels; make top-congestion maps the strip's routing"
 	@echo "make scan-top        scan shift through the routed top's 70 chains; make scan-lane for the lane"
 	@echo "make flat-timing     flat timing of the routed top with its eight lanes, SS and FF, both modes"
-	@echo "make signoff         every level to GDS, its whole sign-off run and the project's own checks (outside CI)"
+	@echo "make lane-eco        the lane's kit ECO on the frozen lane; make top-eco the top's, on the ECO lane"
+	@echo "make handoff         the ECO design's views for the chip and their manifest, in build/handoff"
+	@echo "make signoff         every level to GDS, ECOs included, its whole sign-off run and the project's own checks"
+	@echo "                     (outside CI)"
 
 # Reference model
 unit:
@@ -53,7 +56,7 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
 # Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff top-views flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault
+SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff top-views flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@failed=""; \
