@@ -172,7 +172,7 @@ $(TOP)/cts.stamp: flow/vlsu/cts.tcl $(TOP_COMMON) $(TOP)/place.odb FORCE
 	$(stamp)
 $(TOP)/route.stamp: flow/vlsu/route.tcl $(TOP_COMMON) $(TOP)/cts.odb FORCE
 	$(stamp)
-$(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
+$(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl flow/vlsu/setup_endpoints.txt $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
 	$(stamp)
 $(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/eco.odb FORCE
 	$(stamp)

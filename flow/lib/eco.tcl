@@ -79,14 +79,14 @@ proc read_routed_parasitics {build kit} {
     read_spef $build/eco.spef
 }
 
-# Remove the hold buffers that paths failing setup can spare
+# Remove the hold buffers that paths short of setup can spare
 # Hold repair on global-route estimates can put a chain of buffers on a path whose routed hold then has far
-# more in hand than it needs. On each path that fails setup, the hold buffers are taken out in turn while the
-# worst hold slack through them, less their delays, stays above the margin.
-proc remove_spare_hold_buffers {margin} {
+# more in hand than it needs. On each path under the setup limit, the hold buffers are taken out in turn while
+# the worst hold slack through them, less their delays, stays above the margin.
+proc remove_spare_hold_buffers {margin limit} {
     set spare {}
     foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max 0.0 -sort_by_slack] {
+        -slack_max $limit -sort_by_slack] {
         set room {}
         set chain {}
         foreach point [get_property $path_end points] {
@@ -123,4 +123,39 @@ proc remove_spare_hold_buffers {margin} {
         puts "eco: removed $name, a hold buffer on the way to $endpoint"
     }
     puts "eco: [dict size $spare] spare hold buffers removed"
+}
+
+# Swap the logic on the worst path to each listed endpoint to SLVT
+# The list comes from a sign-off run, whose timer read up to 48 ps less setup than the router on the same
+# wires in the stream table's command response. Registers, hold buffers and the lanes keep their cells.
+proc swap_listed_paths {list} {
+    set endpoints {}
+    set file [open $list]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lappend endpoints [lindex $line 0]
+    }
+    close $file
+    set swapped {}
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "swap_listed_paths: no pin $name in the design"
+        }
+        foreach path_end [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            foreach point [get_property $path_end points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} continue
+                if {[string match hold* [get_full_name $cell]]} continue
+                set master [get_property $cell ref_name]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+                set target [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+                if {$target eq ""} continue
+                replace_cell $cell $target
+                dict set swapped [get_full_name $cell] $master
+            }
+        }
+    }
+    puts "eco: [dict size $swapped] cells swapped to SLVT on the paths to [llength $endpoints] listed endpoints"
 }
