@@ -574,9 +574,11 @@ read:
      - The largest release latency over the same groups.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
-20 in control logic, the same ones in every run. The testbench catches 29
-and 17 of them (96.7% and 85.0%). Three mutants that survived earlier
-runs are now caught:
+20 in control logic. Each mutant is drawn from the text of its own
+expression, so the draw moved where the stream cursor, run length and read
+path were shortened (see RTL freeze), and the draw numbers below are those
+of the current RTL. The testbench catches 29 and 19 of them (96.7% and
+95.0%). These mutants survived an earlier run and are now caught:
 
 .. list-table::
    :header-rows: 1
@@ -587,16 +589,21 @@ runs are now caught:
        synchronizer is never reset (23)
      - Run ``core_reset``, which reads ``UNIT_STATUS`` in every ``hclk``
        cycle after an idle core reset ends
-   * - A release of one stream also writes another stream's next free
-       place in a lane's queue of released groups (102)
+   * - A release of one stream also writes the next free place of every
+       other stream in a lane's queue of released groups (103)
      - Run ``streams``, which holds each stream in turn at the lanes until
        its released groups fill their queues, while the next stream's
        groups are released and must finish
-   * - The group count of one range-tag entry is loaded with one in every
-       cycle (111)
-     - Run ``overlap``, with a load trailing an older store at the stated
-       line rate, whose first entry lies above thirteen that older stores
-       hold
+   * - Stream 3 judges whether its youngest range-tag entry is in use
+       from the entry two places below it (99)
+     - Run ``overlap``, which has the memory answer stream 3's first write
+       at each offset from 6 cycles before to 14 cycles after the lanes
+       send its second group, while stream 0 holds the entry two places
+       below
+   * - A stream's youngest range-tag entry is replaced by its spare in
+       every cycle in which it takes no new entry (111)
+     - Run ``overlap``, which starts a narrow store on each stream number
+       again while another store's unanswered writes hold every entry
 
 The core reset reaches the AHB side through the two-flop reset synchronizer
 into ``hclk`` and then the two-flop status synchronizer (see Clocks, resets
@@ -607,31 +614,48 @@ testbench reads ``UNIT_STATUS`` in every cycle from the release and checks
 this count, so a synchronizer that lets the release through one edge early
 fails.
 
-Four mutants survive. One of them cannot change any behaviour. The flag
-that store slot 14 or 15 is free, stuck at one where the slot pool's
-leading-one detector joins slots 12 to 15 (106), only changes the
-detector's ``found`` output when no slot is free, and leaves its index as
-it is. A slot is allocated
-only when the count of free slots exceeds the reserve, and that count is
-set to 16 with the map at reset and moves with it on every allocation and
-return, so the flag is never used while no slot is free.
+Mutants 99 and 111 let a store group join a range-tag entry that does not
+count it. With 99, stream 3's group joins its only entry in the very
+cycle in which that entry leaves the table, its last write answered.
+With 111, a store stream that has ended still takes the spare it gave
+back for its youngest entry, and when it starts again while no entry is free, its groups join the
+entry that another stream has since taken. In both cases the stream holds
+no entry of its own while its write is outstanding, so ``BUSY`` falls
+before the memory answers that write. The interface requires ``BUSY``
+until every write of a store stream is acknowledged, and the testbench
+checks this at the end of every stream. The memory model holds the write
+answers of one stream on request, and the lane model can stop a store
+stream after a given number of words, so that both cases are reached on
+purpose.
 
-The other three change only timing that this specification leaves free.
-A stuck bit in a lane's look-up of the record of a group six places behind
-its stream's oldest released group (29) postpones that look-up until the
-oldest group has gone, or repeats a look-up of a record already known.
-Records do not change while their group waits, so the words and their
-order stay the same and only the cycle in which a word is offered can
-move. That needs seven released groups of one stream waiting in one lane,
-which takes the lanes holding the stream back or bank conflicts stalling
-its reads, and the latency limit applies to neither case. Two
-mutants change which range-tag entry a store group joins: stream 3 judges
-whether its youngest entry is in use from the entry two places below it
-(98), or a stream's youngest entry is taken as its spare, so that groups
-share an entry only until the spare is refilled (109). Both change how
-many entries a store stream holds and how soon a younger overlapping group
-may start, and no ordering outcome or stated rate. The specification gives
-no figure for either, so no check of it can catch them.
+The overlap run's trailing load over a store whose first entry lies above
+thirteen that older stores hold was written for a mutant of the earlier
+draw (a range-tag entry's group count loaded with one in every cycle),
+which the current draw does not contain. It stays, because it checks the
+stated line rate in that case.
+
+Two mutants survive. One of them cannot change any behaviour. The flag
+that store slot 14 or 15 is free, stuck at one where the slot pool's
+leading-one detector joins slots 12 to 15 (108), only changes the
+detector's ``found`` output when no slot is free, and leaves its index as
+it is. A slot is allocated only when the count of free slots exceeds the
+reserve, and that count is set to 16 with the map at reset and moves with
+it on every allocation and return, so the flag is never used while no
+slot is free.
+
+The other one changes only timing that this specification leaves free.
+Lane 5 chooses which released group's record to look up next. For the
+group six places behind its stream's oldest one, in half of the queue
+places, the stuck bit (29) makes it test whether the oldest group's record
+is known instead. The lane then
+looks up a later group or one already known, and that group's look-up
+waits until the oldest group has gone. Records do not change while their
+group waits, so the words and their order stay the same, and only the
+cycle in which a word is offered can move. That needs seven released
+groups of one stream waiting in one lane, which takes the lanes holding
+the stream back or bank conflicts stalling its reads, and the latency
+limit applies to neither case. No check of the interface can therefore
+catch it.
 
 RTL freeze
 ----------
