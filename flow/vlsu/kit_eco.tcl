@@ -45,6 +45,12 @@ route_changes $reports kit_split {
 }
 release_unchanged
 
+# Swap the logic on the paths that an ECO sign-off trial passed by less than 10 ps to SLVT
+# Sign-off read the stream cursors' count and address logic about 30 ps below the router on the same wires,
+# and the routed repair stops at the lane pin paths, which the top cannot shorten. A first ECO of T18 without
+# the swap met here and missed setup at SS by 5.2 ps in sign-off. The swap keeps each cell's footprint.
+swap_listed_paths eco/setup_endpoints.txt
+
 # Repair setup and hold on extracted wires, without crosstalk, as the frozen top's repair stage does
 repair_aim_plain
 repair_routed_setup_hold $kit
