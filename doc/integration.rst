@@ -45,6 +45,52 @@ Views
        session a corner, from a copy of the ``func`` constraints without
        the input drivers; see below
 
+Hand-off views of the ECO design
+--------------------------------
+
+``make handoff`` writes the views of the ECO design to ``build/handoff``.
+It copies them from the ECO builds and the ECO sign-off runs, and fails
+when a source is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``vlsu.gds``
+     - The ECO top's layout with the kit's cells and the ECO lane's layout
+       in each lane. The SRAM cells are empty, because the kit's SRAM
+       models have no layout.
+   * - ``vlsu.lef``
+     - The abstract of the ECO top. Its outline and pins are those of the
+       frozen top.
+   * - ``vlsu_slow.lib``, ``vlsu_typical.lib``, ``vlsu_fast.lib``
+     - Timing models at SS, TT and FF on the updated kit and the ECO lane's
+       views, one session a corner and without the input drivers, as for
+       the frozen top.
+   * - ``vlsu.v``
+     - The gate netlist of both levels, module ``vlsu_lane`` first and then
+       ``vlsu``. The SRAMs are instances of the kit's SRAM masters.
+   * - ``vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef`` and the same
+       for ``vlsu_lane``
+     - Parasitics of each level at each corner, from the ECO sign-off run
+       of that level. Where that run has none, the file holds the flow's
+       single extraction with the updated rules, and the manifest says so.
+       Read a lane's file for each of ``u_lane0`` to ``u_lane7``.
+   * - ``vlsu.func.sdc``, ``vlsu.shift.sdc``
+     - The constraints of each mode as read on the routed ECO top, written
+       out with the port delays as plain figures. In ``func`` the scan
+       enable is left free, as in the timing models.
+   * - ``manifest.tsv``
+     - Every file above with its size in bytes, its SHA-256 and the run
+       that made it, and for the GDS and the netlists the sign-off run that
+       judged that very file. ``make handoff`` checks each entry after
+       writing, and fails when a file is missing or differs.
+
+None of these files is kept in the repository. The manifest names the
+verdict of each ECO sign-off run, so you can see whether the views come
+from a signed-off design.
+
 The top-level views
 -------------------
 
@@ -72,6 +118,65 @@ them too. Three things to know when you use them:
 
 Timing through the SRAMs rests on their typical-only views, so those
 figures are estimates at every corner.
+
+The kit update ECO
+------------------
+
+After the frozen design, the kit was updated. The smallest SLVT XOR2 and
+XNOR2 cells and every AO333 and OA333 cell are banned, and the wire
+capacitance of M1 to M4 is 10% higher. The ECO has the same targets on the
+updated kit and makes no new layout. It starts from the frozen routed
+database of each level and keeps the outline, the pins, the lanes' and the
+SRAMs' placements and the routing of the nets it does not change. The
+RTL is not changed, so the ECO carries no patch.
+
+At each level the ECO runs in two sessions. The first opens the frozen
+database with the kit it was built with, and replaces each banned cell by
+its slack. An XOR2 or XNOR2 with 20 ps of setup slack or more at its output
+takes the LVT cell of the same footprint, a tighter one the SLVT x2 cell,
+and an AO333 or OA333 is split into a 33 cell and a 31 cell. The second
+session reads the updated Liberty and layer RC, extracts the frozen wires
+with the updated rules and repairs on them with the unchanged cells held
+in place. It then routes the changes, fills the rows and writes the GDS and
+the views. The top reads the ECO lane's timing views, and its database
+keeps the frozen lane abstract, so ``make top-eco`` first checks that the
+ECO lane's abstract has the frozen outline and pins.
+
+Neither frozen level contains a banned cell, so the swap leaves both
+netlists as they are. The changes come from the higher wire capacitance.
+At the top, sign-off reads the stream cursors' count and address logic
+about 30 ps slower than the router does on the same wires, and a first
+ECO that met setup in the router missed it at SS by 5.2 ps in a sign-off
+trial. The top's ECO therefore swaps the logic on the worst path to each
+endpoint that this trial passed by less than 10 ps to SLVT, keeping each
+cell's footprint. The list of those endpoints is kept in ``eco/``.
+
+.. list-table:: Cells changed by the ECO (``make lane-eco``, ``make top-eco``)
+   :header-rows: 1
+
+   * - Level
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - What changed
+   * - ``vlsu_lane``
+     - 82
+     - 0
+     - 27
+     - 0
+     - hold buffers added, cells resized by the repair
+   * - ``vlsu``
+     - 37
+     - 0
+     - 224
+     - 0
+     - buffers added on the nets from lane pins that came within 10% of
+       the slew limit, cells swapped to SLVT
+
+Fill and tap cells are not counted. The lanes stay where they were, and
+the ECO's sign-off configuration holds the top to the frozen ports, pins
+and their order, the outline and the placement of the frozen cells.
 
 Connecting the memory side
 --------------------------
