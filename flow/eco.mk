@@ -231,8 +231,7 @@ eco-xcheck:
 	@python3 flow/cell_models.py $(ECO_XCHECK)/all_cells.v --netlist $(LANE_ECO)/final.v $(TOP_ECO)/final.v
 	@awk '/^module ICGx1_ASAP7_75t_R /{ skip = 1 } !skip; /^endmodule/{ skip = 0 }' $(ECO_XCHECK)/all_cells.v > $(ECO_XCHECK)/cells.v
 	@echo '{"files": ["rtl/vlsu_pkg.sv", "$(ECO_XCHECK)/cells.v", "$(LANE_ECO)/final.v", "$(TOP_ECO)/final.v"]}' > $(ECO_XCHECK)/design.json
-	@$(MAKE) --no-print-directory xcheck SIM_DESIGN=$(ECO_XCHECK)/design.json XCHECK_BUILD=$(ECO_XCHECK)/run \
-	    XCHECK_ARGS=-nospecify SIM_TIMEOUT_S=1200
+	@$(MAKE) --no-print-directory xcheck SIM_DESIGN=$(ECO_XCHECK)/design.json XCHECK_BUILD=$(ECO_XCHECK)/run SIM_TIMEOUT_S=1200
 
 # Hand-off views of the ECO design, with a manifest of their sizes, hashes and the runs that made them
 .PHONY: handoff handoff-fault
