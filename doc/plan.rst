@@ -317,7 +317,12 @@ routes signals on M1 to M7 and uses M8 and M9 for power only.
 Power. Static IR drop is shared as 2.4% for the top (bumps to the lane
 pins) and 0.6% for the lane (its pins to its cells), 3% in all. The IR run
 takes 3 mW per ``fakeram_256x64``, 2 mW per ``fakeregfile_128x64`` and
-1 mW per ``fakeram7_64x28``.
+1 mW per ``fakeram7_64x28``. The top's M7 straps run at a ninth of the
+lanes' pitch (11.616 um), with a VDD strap over the middle of each lane's
+M6 supply stripes, where the IR analysis draws each lane's current. With a
+10.8 um pitch the nearest strap lay 5 to 6 um from that point, and the
+top's drop on VDD was 2.54%; with the aligned straps it is 1.82% on VDD
+and 1.94% on VSS (runs S6 and S8).
 
 Clocks, resets and test
 -----------------------
