@@ -45,7 +45,7 @@ xcheck:
 	@python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print("\n".join(d["files"] + ["tb/models/" + f for f in __import__("os").listdir("tb/models")] + ["tb/vlsu_reset_x_tb.sv"]))' > $(XCHECK_BUILD)/files.f
 	@timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $(XCHECK_BUILD)/files.f --top vlsu_reset_x_tb --seed 1 --threads 1 $(XCHECK_ARGS) > $(XCHECK_BUILD)/run.log 2>&1; \
 	    status=$$?; grep -E '^(reset_x|ERROR)' $(XCHECK_BUILD)/run.log | head -12; \
-	    last=$$(grep -v '^[[:space:]]*$$' $(XCHECK_BUILD)/run.log | tail -1); \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(XCHECK_BUILD)/run.log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "xcheck: PASS"; \
 	    else echo "xcheck: FAIL (exit $$status), see $(XCHECK_BUILD)/run.log"; exit 1; fi
 
