@@ -11,48 +11,64 @@ slices (32 SRAM macros in all).
 
 ![Routed top level](runs/pictures/vlsu.png)
 
-The design is not signed off. Both levels are routed to GDS. The lane
-partition's whole sign-off run gives SIGNOFF PASS (runs lane S3 and lane
-S4). The top level's whole run on T18 (S6) gives SIGNOFF FAIL on one
-check of 34: static IR drop on VDD is 2.54% against the top's 2.4% (17.8
-mV at a lane's supply node; VSS 2.37%). The other 28 checks that apply
-pass, among them slack in both modes at every corner (setup +0.9 ps at
-SS, hold +5.0 ps at FF), DRC and LVS of the decap-filled top, the
-constraint audits and the levels check on the lane's run. The top is
-filled with decap cells first (T18), which keeps the command's database
-at 171 MB so that its sessions run side by side; the whole run took 2 h
-10 min.
+The design is not signed off. The lane partition gives SIGNOFF PASS in its
+whole run lane S5, on a layout built from an empty build folder. The top
+level's layout T21 passed all 23 checks of its whole run S9 that had
+reported when these figures were taken, among them slack in both modes at
+every corner, IR drop, DRC, LVS and routing; the constraint audits
+(clocks, sdc, constrained, exceptions), levels, goals and record had not
+reported, so the top has no verdict yet. The project's own checks pass on
+T21: scan shift through every chain, the four-state reset check, flat
+timing of the top with its lanes, the SLVT share and the floorplan checks.
+The top passes setup at SS with only +0.6 ps on its chaining inputs, short
+of the margin that the kit-update ECO is meant to start from, and the ECO,
+the hand-off views and the release are not done (Open items).
 
-The RTL is frozen (doc/plan.rst, RTL freeze). What is still open stands in
-`signoff/pending` and under Open items below.
+The RTL was frozen at commit 09fc1ad; one change since, to the stream
+cursors' next-run logic (commit e0235b8), is described under RTL freeze in
+doc/plan.rst. What is still open stands in `signoff/pending` and under
+Open items below.
 
 ## Targets and results
 
+The figures come from commit 6a06112: lane S5 and top S9 are whole runs
+of the sign-off command on both levels built from an empty build folder
+(lane and top T19), with the top's repair stage run again on T19's
+routed database (T21). Flat timing ran on the netlists and extraction of
+S8, an earlier run on the same layout.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, top S1 |
+| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, top S9 |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top +0.9 ps in `func`, +336.6 ps in `shift` (S1 on T16, before the repair stage's final settings: -11.6 ps in `func`) | lane S3 and S4, top S6 |
-| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +5.0 ps at FF | lane S3 and S4, top S6 |
-| Flat timing of the top with its lanes, between registers | slack 0 or more | SS setup -25.7 ps, in the top's cursor logic (-9.2 ps after the new repair stage, -9.4 ps with the decap fill); FF hold +9.1 ps | `make flat-timing` on T16, T17 and T18, runs/flat-timing.csv (T18) |
-| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4% | lane 0.55%; top **2.54%** on VDD, 2.37% on VSS, at the lanes' supply nodes (not met; S1's 1.14% is of the size read with the lanes at 0 W) | lane S3 and S4, top S6 |
-| DRC and LVS | no class beyond a stock block's | both levels clean, the decap-filled top too | lane S3 and S4, top S6 |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` |
+| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top +0.6 ps in `func` (a chaining input into `u_lane7`), +317.5 ps in `shift` | lane S5, top S9 |
+| Setup at TT and FF, `func` and `shift` | slack 0 or more | lane +120.3 and +153.7 ps; top +209.1 and +298.8 ps | lane S5, top S9 |
+| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +3.7 ps at FF (`chn_ld_ready[31]` into `u_lane7`) | lane S5, top S9 |
+| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 ps between registers, +4.0 ps at ports | `make flat-timing` on S8, runs/flat-timing.csv |
+| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD: lane 0.55% + top 1.82% = 2.37%; VSS: lane 0.55% + top 1.94% = 2.49% (table below) | lane S5, top S9 |
+| DRC and LVS | no class beyond a stock block's | both levels pass; the top's 184,015 markers (on 310 of 1,548 windows) lie in the 17 rules that stock blocks also break; LVS traces the GDS to the cells' pins, since ASAP7 has no LVS deck | lane S5, top S9 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` on T21 |
+| Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` on the RTL |
 | Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
-| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 851.0 x 171.5 um (4.96:1) | top T16 |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.0%, routed | lane S3, top T16 (`flow/vt_share.py`) |
-| Size, placed instances of 8 lanes and the top | about 210,000 | 8 x 21,861 + 77,911 = 252,799, 20.4% over | lane S3, top T17 (`make size-check`) |
-| Coverage of lines and branches | 90% | 99.4% and 99.4% at the top, 99.6% and 99.4% in the lane | top S6, lane S4, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 93.3% and 75.0% (28 of 30, 15 of 20); lane 86.7% and 85.0% | top S6, lane S4 |
+| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | lane S5, top S9 |
+| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.6%, routed | lane S5, top T21 (`make vt-share`) |
+| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 in the routed DEF files, 0.03% over the plan and 21.9% over the estimate; not yet judged by `make size-check` | lane S5, top T21 |
+| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | top S9, lane S5, and CI |
+| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% (29 of 30, 19 of 20); lane 86.7% and 85.0% | top S9, lane S5 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst); each has its commit
-there. S6 and lane S4 are whole runs of both levels built again from an
-empty build folder at commit f2c63a3. S2 is a run of the structure,
-crossings, slack and electrical checks alone, on the top built again with
-the repair stage's final settings; S5 one of slack and electrical alone
-on the decap-filled top T18. S4 is a whole run of T17 that was stopped
-before its verdict.
+Static IR drop per rail, the lane's own drop and the top's drop at the
+lane's supply node, where each adds to the other, against the 3% of the
+specification:
+
+| Rail | Lane, at its M6 pins | Top, at the worst lane's supply node | Sum |
+|---|---|---|---|
+| VDD | 0.55% (3.85 mV) | 1.82% (12.7 mV, `u_lane6`) | 2.37% |
+| VSS | 0.55% (3.88 mV) | 1.94% (13.6 mV, `u_lane7`) | 2.49% |
+
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
+The closing runs are recorded in runs/2026-12-21-top-closure.rst.
 
 ## Documents
 
@@ -109,51 +125,65 @@ top with its lanes (`flat-timing`), the SLVT share of both levels
 (`vt-share`) and the routed size (`size-check`), each also on a damaged
 input that it must refuse. It also writes the routed top's abstract and
 its timing model at each corner for the chip (`top-views`; see the
-integration notes). It runs outside CI. On 15 cores the layout of both
-levels took 27 minutes from an empty build folder, the lane's whole run
-22 minutes and the top's 2 h 10 min (S6), most of it in the constraint
-audits at SS, which search from each of the top's 2,626 ports twice (S4
-on T17, before the decap fill, was on course for over seven hours and was
-stopped). Other targets:
-`make model` (ordering models), `make lane-finish`, `make top-finish`
-(layout of each level to GDS), `make top-views`, `make pictures`,
-`make help`. The layout steps repeat exactly: built again from the top's
+integration notes). After the frozen design it builds the kit-update ECO
+of both levels (`make kit-update`, `make lane-eco`, `make top-eco`), runs
+the sign-off command whole on each ECO level, the ECO's own checks (no
+banned cell in either netlist, outlines, pins and macro placements as
+frozen, and the checks above on the ECO netlists), and writes the
+hand-off views (`make handoff`). It runs outside CI. On 15 cores the
+layout of both levels took 27 minutes from an empty build folder, the
+lane's whole run 22 minutes and the top's 2 h 10 min (S6), most of it in
+the constraint audits at SS, which search from each of the top's 2,626
+ports twice. Other targets: `make model` (ordering models),
+`make lane-finish`, `make top-finish` (layout of each level to GDS),
+`make top-views`, `make pictures`, `make help`. The layout steps repeat exactly: built again from the top's
 synthesis in a separate folder, with the same lane, the top's routed
 database, DEF and SPEF of run T17 came out byte for byte the same, in 18
 minutes.
 
 ## Open items
 
-Items not met stand in `signoff/pending` with their figure and cause:
+`signoff/pending` holds one row, for the routed size: the top's DEF holds
+81,185 placed cells, which with the lanes' 21,861 gives 256,073 against
+the corrected plan of 256,000, but `make size-check` reads the placed
+cells from the sign-off report of S9, which was not finished. Beyond the
+limits, these items are open:
 
-- Static IR drop of the top on VDD is 2.54% against 2.4% (S6; VSS 2.37%),
-  worst at the lanes' supply nodes. The command's analysis sinks each
-  lane's 43 mA at the middle of its 17 M6 supply stripes, 5 to 6 um from
-  the nearest of the top's M7 straps. A trial grid with the M7 straps at
-  a ninth of the lanes' pitch, so that one runs over each lane's middle,
-  read 1.81% and 1.94%, with setup at the limit in the router's reading;
-  it needs a new top layout and its whole run (the top's run record has
-  both trials).
-- The unit's routed size is 252,799 placed instances against about
-  210,000. The lanes are smaller than planned and the top's own cells are
-  4.3 times its estimate.
-- Flat timing of the top with its lanes misses by 9.4 ps at SS in the
-  stream cursors' count logic (11 endpoints, T18; 9.2 ps on T17, whose
-  extraction differs only by the fill), about 26 gates deep, where the
-  top's own sign-off reads +0.9 ps. Its port paths are reported, not
-  judged, since a flat session counts the lanes' registers into the mean
-  clock arrival that the port budgets start from; they read -2.8 ps of
-  hold at FF (7 ports; -3.7 ps on T17).
+- Setup margin at the top. The top passes setup at SS by +0.6 ps in its
+  own run (S8) and by +6.7 ps flat, short of the 20 ps that the kit
+  update's higher wire capacitance is meant to start from. The last paths
+  are the chaining inputs into lanes 6 and 7, whose budget leaves about
+  20 ps between the top's 390 ps and the lane's input path, and which
+  carry hold buffers at FF. The repair stage times SS and FF in one
+  session, where the port budgets' reference register lies 11.5 ps
+  earlier at SS than with SS alone, as sign-off times it, so its repair
+  reads these paths about 10 ps better than sign-off does. Between registers the worst is +6.8
+  ps (`u_read_path.replay_offset` from `input_tag`); the stream
+  cursors have +21.1 ps and the stream table's command response more than
+  +25 ps.
+- The repair stage takes its last SLVT swaps from a list of endpoints
+  that a sign-off run wrote (`flow/vlsu/setup_endpoints.txt`, from S7 on
+  T19). T21 shares T19's routed database, so the list applies to it. A
+  layout change before the repair stage needs a sign-off run first and a
+  new list.
+- Mutant 29 of the general draw (a stuck bit in lane 5's record look-up)
+  survives at the top. It can only move the cycle in which a word is
+  offered, in cases that the latency limit does not cover; the plan's
+  verification section says why. Mutant 108 of the control draw cannot
+  change any behaviour, as the same section explains. Mutants 99 and 111
+  are caught by two cases added after S8 (19 of 20 control mutants in a
+  run of the function checks alone).
+- The kit-update ECO is not signed off, and the release is not made. Its
+  scripts stand (`make kit-update`, `make lane-eco`, `make top-eco`,
+  `make handoff` and the ECO's own checks) and were tried on the earlier
+  frozen layouts (lane S4 and top T18), not on T21. There, the lane ECO's
+  whole run passed every check but `record`, for want of a recorded row,
+  and the top ECO passed slack (+5.8 ps setup at SS, +5.9 ps hold at FF),
+  electrical and frozen in a run of those checks alone. Its SLVT list
+  (`eco/setup_endpoints.txt`) belongs to T18 and must be made again on
+  the final frozen top. The four-state reset check passes on the ECO
+  netlists of lane S4 and top T18.
 
-The top's first whole sign-off run (S1) failed on structure, crossings,
-slack and electrical; those four pass since T17 (S2, S4, S6). S1's IR
-drop of 1.14% is of the size that the ir check gives with the lanes at 0
-W (1.12% on T18, in a run of that check alone without the lane's run
-report beside it), and S1's log kept no note of the lanes' power, so it is
-not taken as the top's drop; S6 counts each lane with the 30.21 mW of its
-own run. SLVT, the strip's routing and the top's GDS, open before, are
-met. Two mutants of the general draw survive at the top; the plan's
-verification section says why no check at the ports can show them. The
-SRAM views are typical-only abstracts, so figures that rest on them
+The SRAM views are typical-only abstracts, so figures that rest on them
 (timing through the SRAMs, power and IR drop inside the lanes) are
 estimates.
