@@ -261,16 +261,12 @@ between registers and +4.0 ps at the ports (runs/flat-timing.csv).
 
 S9 (commit 6a06112, ``--record``, 14 jobs) ran whole on T21, after the
 pending row was removed and with the testbench cases that catch mutants 99
-and 111. When these figures were taken, 1 h 20 min into the run, 23 checks
-had passed and none had failed: lock, size, structure, design, bench,
-placement, coverage, crossings, equiv, grid, macros, gatesim, electrical,
-parasitics, slack, corners, mutants, power, rtl, lvs, ir, routing and drc.
-Its slack and IR drop equal S8's. DRC passed on 310 of the die's 1,548
-windows, with its 184,015 markers in the 17 rules that stock blocks break
-too. Mutants read 29 of 30 and 19 of 20. The constraint audits at SS
-(clocks, sdc, constrained, exceptions), which search from each of the
-top's ports, were about half done, and levels, goals and record wait on
-them, so S9 has no verdict here.
+and 111. It took 1 h 25 min and gave SIGNOFF PASS: every check passed, and
+frozen, antenna, rebuilt and faults had nothing to judge. Its slack and IR
+drop equal S8's. DRC passed on 310 of the die's 1,548 windows, with its
+184,015 markers in the 17 rules that stock blocks break too. Mutants read
+29 of 30 and 19 of 20. ``make size-check`` on the reports of lane S5 and
+S9 passes: 8 x 21,861 + 81,185 = 256,073 against the plan of 256,000.
 
 What is still short
 -------------------

@@ -3,19 +3,19 @@ vlsu,bench_load_latency_cycles,8
 vlsu,bench_read_line_pct,100
 vlsu,bench_release_latency_cycles,1
 vlsu,bench_write_line_pct,100
-vlsu,cell_area_um2,12049.1
+vlsu,cell_area_um2,12323.1
 vlsu,core_area_um2,141512
 vlsu,die_area_um2,145911
-vlsu,excepted_endpoints,1736
+vlsu,excepted_endpoints,1720
 vlsu,exceptions,13
-vlsu,hold_slack_ns,0.004998
+vlsu,hold_slack_ns,0.003738
 vlsu,max_delays_ns,13.193
 vlsu,period_ns,1.111
-vlsu,power_mw,290.675
-vlsu,setup_slack_ns,0.000913
-vlsu,synth_cells,52335
-vlsu,timed_endpoints,63246
-vlsu,wire_length_um,1.92732e+06
+vlsu,power_mw,291.624
+vlsu,setup_slack_ns,0.000612
+vlsu,synth_cells,53365
+vlsu,timed_endpoints,63286
+vlsu,wire_length_um,1.95743e+06
 vlsu_lane,bench_load_latency_cycles,8
 vlsu_lane,bench_read_line_pct,100
 vlsu_lane,bench_release_latency_cycles,1

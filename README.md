@@ -11,18 +11,16 @@ slices (32 SRAM macros in all).
 
 ![Routed top level](runs/pictures/vlsu.png)
 
-The design is not signed off. The lane partition gives SIGNOFF PASS in its
-whole run lane S5, on a layout built from an empty build folder. The top
-level's layout T21 passed all 23 checks of its whole run S9 that had
-reported when these figures were taken, among them slack in both modes at
-every corner, IR drop, DRC, LVS and routing; the constraint audits
-(clocks, sdc, constrained, exceptions), levels, goals and record had not
-reported, so the top has no verdict yet. The project's own checks pass on
-T21: scan shift through every chain, the four-state reset check, flat
-timing of the top with its lanes, the SLVT share and the floorplan checks.
-The top passes setup at SS with only +0.6 ps on its chaining inputs, short
-of the margin that the kit-update ECO is meant to start from, and the ECO,
-the hand-off views and the release are not done (Open items).
+Both levels give SIGNOFF PASS in whole runs of the sign-off command, on
+layouts built from an empty build folder: the lane partition in run lane
+S5 and the top level in run S9, on top layout T21. The project's own
+checks pass on them: scan shift through every chain, the four-state reset
+check, flat timing of the top with its lanes, the SLVT share, the routed
+size against the corrected plan and the floorplan checks. The top passes
+setup at SS with only +0.6 ps on its chaining inputs, short of the margin
+that the kit-update ECO is meant to start from, and the ECO, the hand-off
+views and the release are not done, so the block is not yet released (Open
+items).
 
 The RTL was frozen at commit 09fc1ad; one change since, to the stream
 cursors' next-run logic (commit e0235b8), is described under RTL freeze in
@@ -54,7 +52,7 @@ S8, an earlier run on the same layout.
 | Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | lane S5, top S9 |
 | Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
 | SLVT share of cells | at most 25% | lane 3.3%, top 18.6%, routed | lane S5, top T21 (`make vt-share`) |
-| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 in the routed DEF files, 0.03% over the plan and 21.9% over the estimate; not yet judged by `make size-check` | lane S5, top T21 |
+| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073, 0.03% over the plan and 21.9% over the estimate | lane S5, top S9 (`make size-check`) |
 | Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | top S9, lane S5, and CI |
 | Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% (29 of 30, 19 of 20); lane 86.7% and 85.0% | top S9, lane S5 |
 
@@ -143,24 +141,20 @@ minutes.
 
 ## Open items
 
-`signoff/pending` holds one row, for the routed size: the top's DEF holds
-81,185 placed cells, which with the lanes' 21,861 gives 256,073 against
-the corrected plan of 256,000, but `make size-check` reads the placed
-cells from the sign-off report of S9, which was not finished. Beyond the
-limits, these items are open:
+`signoff/pending` holds no row. Beyond the limits, these items are open:
 
 - Setup margin at the top. The top passes setup at SS by +0.6 ps in its
-  own run (S8) and by +6.7 ps flat, short of the 20 ps that the kit
-  update's higher wire capacitance is meant to start from. The last paths
-  are the chaining inputs into lanes 6 and 7, whose budget leaves about
-  20 ps between the top's 390 ps and the lane's input path, and which
-  carry hold buffers at FF. The repair stage times SS and FF in one
-  session, where the port budgets' reference register lies 11.5 ps
-  earlier at SS than with SS alone, as sign-off times it, so its repair
-  reads these paths about 10 ps better than sign-off does. Between registers the worst is +6.8
-  ps (`u_read_path.replay_offset` from `input_tag`); the stream
-  cursors have +21.1 ps and the stream table's command response more than
-  +25 ps.
+  own runs (S8 and S9) and by +6.7 ps flat, short of the 20 ps that the
+  kit update's higher wire capacitance is meant to start from. The last
+  paths are the chaining inputs into lanes 7 and 4, whose budget leaves
+  about 20 ps between the top's 390 ps and the lane's input path, and
+  which carry hold buffers at FF. The repair stage times SS and FF in one
+  session, where the port budgets' reference register lies 11.5 ps earlier
+  at SS than with SS alone, as sign-off times it, so its repair reads
+  these paths about 10 ps better than sign-off does. Between registers the
+  worst is +6.8 ps (`u_read_path.replay_offset` from `input_tag`); the
+  stream cursors have +21.1 ps and the stream table's command response
+  more than +25 ps.
 - The repair stage takes its last SLVT swaps from a list of endpoints
   that a sign-off run wrote (`flow/vlsu/setup_endpoints.txt`, from S7 on
   T19). T21 shares T19's routed database, so the list applies to it. A
@@ -171,8 +165,11 @@ limits, these items are open:
   offered, in cases that the latency limit does not cover; the plan's
   verification section says why. Mutant 108 of the control draw cannot
   change any behaviour, as the same section explains. Mutants 99 and 111
-  are caught by two cases added after S8 (19 of 20 control mutants in a
-  run of the function checks alone).
+  are caught by two cases added after S8, which S9 counts (19 of 20).
+- `make signoff` was not run as one command. Its frozen steps were run
+  one by one on the builds of T19 and T21 (the layout of both levels from
+  an empty build folder, both whole sign-off runs with `--record`, and
+  every own check with its fault target); its ECO steps were not.
 - The kit-update ECO is not signed off, and the release is not made. Its
   scripts stand (`make kit-update`, `make lane-eco`, `make top-eco`,
   `make handoff` and the ECO's own checks) and were tried on the earlier
