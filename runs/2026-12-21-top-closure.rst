@@ -271,6 +271,13 @@ S9 passes: 8 x 21,861 + 81,185 = 256,073 against the plan of 256,000.
 What is still short
 -------------------
 
+T19 was built up to its routed database with six threads a stage
+(``FLOW_THREADS=6`` on make's command line), and its repair stages, T20
+and T21, with the flow's eight. Whether the flow's default of eight threads
+from an empty build folder gives the same routed database, and so T21
+with the committed SLVT list, has not been checked.
+
+
 The top passes with almost no setup margin on the chaining inputs, well
 short of the 20 ps aimed at for the kit update. The window of those inputs
 is narrow (about 20 ps between the top's budget and the lane's input path,
