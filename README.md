@@ -24,8 +24,7 @@ items).
 
 The RTL was frozen at commit 09fc1ad; one change since, to the stream
 cursors' next-run logic (commit e0235b8), is described under RTL freeze in
-doc/plan.rst. What is still open stands in `signoff/pending` and under
-Open items below.
+doc/plan.rst. What is still open stands under Open items below.
 
 ## Targets and results
 
