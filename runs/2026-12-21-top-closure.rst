@@ -273,9 +273,11 @@ What is still short
 
 T19 was built up to its routed database with six threads a stage
 (``FLOW_THREADS=6`` on make's command line), and its repair stages, T20
-and T21, with the flow's eight. Whether the flow's default of eight threads
-from an empty build folder gives the same routed database, and so T21
-with the committed SLVT list, has not been checked.
+and T21, with the flow's eight. ``make top-finish`` at commit 7f627ec, from
+an empty build folder with the flow's default of eight threads, gave the
+same synthesis, placement, clock tree and routed database as T19, and the
+same DEF, netlist and SPEF as T21, byte for byte, in 27 minutes for both
+levels.
 
 
 The top passes with almost no setup margin on the chaining inputs, well
