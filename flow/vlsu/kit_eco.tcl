@@ -45,10 +45,11 @@ route_changes $reports kit_split {
 }
 release_unchanged
 
-# Swap the logic on the paths that an ECO sign-off trial passed by less than 10 ps to SLVT
-# Sign-off read the stream cursors' count and address logic about 30 ps below the router on the same wires,
-# and the routed repair stops at the lane pin paths, which the top cannot shorten. A first ECO of T18 without
-# the swap met here and missed setup at SS by 5.2 ps in sign-off. The swap keeps each cell's footprint.
+# Swap to SLVT the logic on the paths that the frozen top's sign-off run passed by less than 20 ps
+# Sign-off reads long register paths up to 30 ps below the router on the same wires, and the routed repair
+# stops at the lane pin paths, which the top cannot shorten. A first ECO trial without the swap met here and
+# missed setup at SS by 5.2 ps in sign-off. The margin of 20 ps allows for the raised wire capacitance, and
+# the swap keeps each cell's footprint.
 swap_listed_paths eco/setup_endpoints.txt
 
 # Repair setup and hold on extracted wires, without crosstalk, as the frozen top's repair stage does
