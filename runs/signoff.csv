@@ -33,3 +33,20 @@ vlsu_lane,setup_slack_ns,0.031223
 vlsu_lane,synth_cells,16689
 vlsu_lane,timed_endpoints,14790
 vlsu_lane,wire_length_um,158672
+vlsu_lane_eco,bench_load_latency_cycles,8
+vlsu_lane_eco,bench_read_line_pct,100
+vlsu_lane_eco,bench_release_latency_cycles,1
+vlsu_lane_eco,bench_write_line_pct,100
+vlsu_lane_eco,cell_area_um2,3049.54
+vlsu_lane_eco,core_area_um2,8112.95
+vlsu_lane_eco,die_area_um2,8909.84
+vlsu_lane_eco,excepted_endpoints,732
+vlsu_lane_eco,exceptions,6
+vlsu_lane_eco,hold_slack_ns,0.015398
+vlsu_lane_eco,max_delays_ns,4.61
+vlsu_lane_eco,period_ns,1.111
+vlsu_lane_eco,power_mw,30.3243
+vlsu_lane_eco,setup_slack_ns,0.030374
+vlsu_lane_eco,synth_cells,16689
+vlsu_lane_eco,timed_endpoints,14790
+vlsu_lane_eco,wire_length_um,158753
