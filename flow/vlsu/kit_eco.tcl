@@ -36,10 +36,15 @@ puts "eco: before repair, [join [split [exec grep -E {^(worst|tns)} $reports/kit
 # Split the nets within 10% of the slew limit, with the frozen cells held in place
 # The router's own slew repair is left out, because it works on estimated wires and took 14,582 buffers
 # here in a trial, where the extracted wires broke no slew or load limit. Only new cells move in legalization.
+# Take out first the hold buffers that chaining inputs short of setup can spare, keeping 5 ps of hold
+# The updated lane's views ask up to 7 ps more setup at the chaining pins, and a first ECO of T21 missed
+# setup at SS by 6.4 ps on chaining inputs into u_lane4 that had 18 to 21 ps of hold at FF. The router reads
+# these ports about 10 ps better than sign-off at SS, so the limit is 25 ps here against 15 in the frozen top.
 set slow_pins [find_slow_pins $reports/kit_slow_pins.txt 0.1]
 remove_fillers
 drop_route_markers
 route_changes $reports kit_split {
+    remove_spare_hold_buffers 5.0 25.0
     split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R
     hold_unchanged $build/frozen_cells.tsv
 }
