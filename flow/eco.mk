@@ -93,7 +93,7 @@ $(TOP_ECO)/swap.odb: flow/vlsu/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt
 
 # The top keeps the frozen lane's abstract in its database, so the ECO lane's must have its outline and pins
 LEF_OUTLINE_PINS := /^ *SIZE /; /^ *PIN /{ pins = 1 } /^ *OBS/ || /^END vlsu_lane/{ pins = 0 } pins
-$(TOP_ECO)/final.odb: flow/vlsu/kit_eco.tcl eco/kit.tcl eco/setup_endpoints.txt flow/lib/eco.tcl $(PNR_SETTINGS) \
+$(TOP_ECO)/final.odb: flow/vlsu/kit_eco.tcl eco/kit.tcl eco/setup_endpoints.txt eco/hold_spare_endpoints.txt flow/lib/eco.tcl $(PNR_SETTINGS) \
     $(PNR_ROUTED_REPAIR) $(TOP_ECO)/swap.odb $(LANE_ECO)/views/vlsu_lane.lef
 	@awk '$(LEF_OUTLINE_PINS)' $(LANE_FROZEN)/views/vlsu_lane.lef > $(TOP_ECO)/lane_frozen.pins
 	@awk '$(LEF_OUTLINE_PINS)' $(LANE_ECO)/views/vlsu_lane.lef > $(TOP_ECO)/lane_eco.pins

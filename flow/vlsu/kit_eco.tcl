@@ -33,18 +33,67 @@ read_routed_parasitics $build $kit
 report_stage_timing $reports kit_before
 puts "eco: before repair, [join [split [exec grep -E {^(worst|tns)} $reports/kit_before_wns.txt] \n] {, }]"
 
-# Split the nets within 10% of the slew limit, with the frozen cells held in place
+# Remove the hold buffers on the worst path to each listed endpoint that its listed hold slack can spare
+# The list gives sign-off's setup at SS and hold at FF for each endpoint. The buffers are taken out longest
+# first while the listed hold slack, less the delays removed as the router reads them at FF, stays above the
+# margin.
+proc remove_listed_hold_buffers {list margin} {
+    set removed 0
+    set file [open $list]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line name setup hold
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || ![string is double -strict $hold]} {
+            error "remove_listed_hold_buffers: cannot use the line '$line' of $list"
+        }
+        set chain {}
+        foreach path_end [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            foreach point [get_property $path_end points] {
+                set output [get_property $point pin]
+                if {[get_property $output direction] ne "output"} continue
+                set cell [get_cells -quiet -of_objects $output]
+                if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+                set input [get_pins -of_objects $cell -filter "direction==input"]
+                set delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+                lappend chain [list [get_full_name $cell] $delay]
+            }
+        }
+        set room [expr {$hold - $margin}]
+        foreach link [lsort -real -decreasing -index 1 $chain] {
+            lassign $link buffer delay
+            if {$delay > $room} continue
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction==input"]
+            remove_buffers $buffer
+            foreach load $loads {
+                set db_net [[sta::sta_to_db_pin $load] getNet]
+                if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$db_net getWire]
+                }
+            }
+            set room [expr {$room - $delay}]
+            incr removed
+            puts [format "eco: removed %s (%.1f ps at FF) on the way to %s, listed hold %.1f ps" $buffer $delay $name $hold]
+        }
+    }
+    puts "eco: $removed hold buffers removed on the paths to listed endpoints"
+}
+
+# Take out first the hold buffers that chaining inputs short of setup can spare, keeping 5 ps of hold
+# The updated lane's views ask up to 7 ps more setup at the chaining pins, and the first ECO of T21 (E1)
+# missed setup at SS by 6.4 ps on chaining inputs into u_lane4 that had 20 to 23 ps of hold at FF. The router
+# reads those ports' setup about 10 ps better than sign-off at SS, so sign-off's figures from E1 decide.
+#
+# Then split the nets within 10% of the slew limit, with the frozen cells held in place
 # The router's own slew repair is left out, because it works on estimated wires and took 14,582 buffers
 # here in a trial, where the extracted wires broke no slew or load limit. Only new cells move in legalization.
-# Take out first the hold buffers that chaining inputs short of setup can spare, keeping 5 ps of hold
-# The updated lane's views ask up to 7 ps more setup at the chaining pins, and a first ECO of T21 missed
-# setup at SS by 6.4 ps on chaining inputs into u_lane4 that had 18 to 21 ps of hold at FF. The router reads
-# these ports about 10 ps better than sign-off at SS, so the limit is 25 ps here against 15 in the frozen top.
 set slow_pins [find_slow_pins $reports/kit_slow_pins.txt 0.1]
 remove_fillers
 drop_route_markers
 route_changes $reports kit_split {
-    remove_spare_hold_buffers 5.0 25.0
+    remove_listed_hold_buffers eco/hold_spare_endpoints.txt 5.0
     split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R
     hold_unchanged $build/frozen_cells.tsv
 }
