@@ -45,12 +45,16 @@ lane-eco: $(LANE_ECO)/final.gds lane-eco-views
 
 ECO_RUN = FROZEN_BUILD=$(LANE_FROZEN) ECO_BUILD=$(LANE_ECO) KIT_COPY=$(KIT_COPY)
 
-$(LANE_ECO)/swap.odb: flow/vlsu_lane/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(LANE_FROZEN)/final.odb \
-    $(LANE_FROZEN)/final.spef
+$(LANE_ECO)/swap.stamp: flow/vlsu_lane/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(LANE_FROZEN)/final.odb \
+    $(LANE_FROZEN)/final.spef FORCE
+	$(stamp)
+$(LANE_ECO)/swap.odb: $(LANE_ECO)/swap.stamp
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_swap.tcl,kit_swap,$(ECO_RUN))
 	@grep -h "^eco:" $(LANE_ECO)/logs/kit_swap.log
 
-$(LANE_ECO)/final.odb: flow/vlsu_lane/kit_eco.tcl eco/kit.tcl flow/lib/eco.tcl $(LANE_ECO)/swap.odb
+$(LANE_ECO)/final.stamp: flow/vlsu_lane/kit_eco.tcl eco/kit.tcl flow/lib/eco.tcl $(LANE_ECO)/swap.odb FORCE
+	$(stamp)
+$(LANE_ECO)/final.odb: $(LANE_ECO)/final.stamp
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco.tcl,kit_eco,$(ECO_RUN))
 	@grep -h "^eco:" $(LANE_ECO)/logs/kit_eco.log
 $(LANE_ECO)/final.def $(LANE_ECO)/final.v $(LANE_ECO)/final.spef: $(LANE_ECO)/final.odb ;
@@ -71,7 +75,9 @@ $(LANE_ECO)/final.gds: $(LANE_ECO)/final.def $(LANE_ECO)/klayout.lyt
 # Abstract and timing views of the ECO lane, a session a corner
 lane-eco-views: $(LANE_ECO)/views/vlsu_lane.lef
 
-$(LANE_ECO)/views/vlsu_lane.lef: flow/vlsu_lane/kit_eco_views.tcl $(LANE_ECO)/final.odb
+$(LANE_ECO)/views.stamp: flow/vlsu_lane/kit_eco_views.tcl $(LANE_ECO)/final.odb FORCE
+	$(stamp)
+$(LANE_ECO)/views/vlsu_lane.lef: $(LANE_ECO)/views.stamp
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_slow,$(ECO_RUN) VIEW_CORNER=SS)
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_typical,$(ECO_RUN) VIEW_CORNER=TT)
 	$(call route_stage,$(LANE_ECO),flow/vlsu_lane/kit_eco_views.tcl,views_fast,$(ECO_RUN) VIEW_CORNER=FF)
@@ -86,15 +92,19 @@ top-eco: $(TOP_ECO)/final.gds top-eco-views
 TOP_ECO_RUN = FROZEN_BUILD=$(TOP_FROZEN) ECO_BUILD=$(TOP_ECO) KIT_COPY=$(KIT_COPY) \
     LANE_FROZEN_VIEWS=$(LANE_FROZEN)/views LANE_ECO_VIEWS=$(LANE_ECO)/views
 
-$(TOP_ECO)/swap.odb: flow/vlsu/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(TOP_FROZEN)/final.odb \
-    $(TOP_FROZEN)/final.spef $(LANE_FROZEN)/views/vlsu_lane_slow.lib
+$(TOP_ECO)/swap.stamp: flow/vlsu/kit_swap.tcl eco/kit.tcl $(KIT_COPY)/dont_use.txt $(TOP_FROZEN)/final.odb \
+    $(TOP_FROZEN)/final.spef $(LANE_FROZEN)/views/vlsu_lane_slow.lib FORCE
+	$(stamp)
+$(TOP_ECO)/swap.odb: $(TOP_ECO)/swap.stamp
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_swap.tcl,kit_swap,$(TOP_ECO_RUN))
 	@grep -h "^eco:" $(TOP_ECO)/logs/kit_swap.log
 
 # The top keeps the frozen lane's abstract in its database, so the ECO lane's must have its outline and pins
 LEF_OUTLINE_PINS := /^ *SIZE /; /^ *PIN /{ pins = 1 } /^ *OBS/ || /^END vlsu_lane/{ pins = 0 } pins
-$(TOP_ECO)/final.odb: flow/vlsu/kit_eco.tcl eco/kit.tcl eco/setup_endpoints.txt eco/hold_spare_endpoints.txt flow/lib/eco.tcl $(PNR_SETTINGS) \
-    $(PNR_ROUTED_REPAIR) $(TOP_ECO)/swap.odb $(LANE_ECO)/views/vlsu_lane.lef
+$(TOP_ECO)/final.stamp: flow/vlsu/kit_eco.tcl eco/kit.tcl eco/setup_endpoints.txt eco/hold_spare_endpoints.txt \
+    flow/lib/eco.tcl $(PNR_SETTINGS) $(PNR_ROUTED_REPAIR) $(TOP_ECO)/swap.odb $(LANE_ECO)/views/vlsu_lane.lef FORCE
+	$(stamp)
+$(TOP_ECO)/final.odb: $(TOP_ECO)/final.stamp
 	@awk '$(LEF_OUTLINE_PINS)' $(LANE_FROZEN)/views/vlsu_lane.lef > $(TOP_ECO)/lane_frozen.pins
 	@awk '$(LEF_OUTLINE_PINS)' $(LANE_ECO)/views/vlsu_lane.lef > $(TOP_ECO)/lane_eco.pins
 	@cmp -s $(TOP_ECO)/lane_frozen.pins $(TOP_ECO)/lane_eco.pins || \
@@ -120,7 +130,9 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/klayout.lyt $(LANE_ECO)/fi
 # Abstract and timing views of the ECO top for the chip, a session a corner
 top-eco-views: $(TOP_ECO)/views/vlsu.lef
 
-$(TOP_ECO)/views/vlsu.lef: flow/vlsu/kit_eco_views.tcl $(TOP_ECO)/final.odb
+$(TOP_ECO)/views.stamp: flow/vlsu/kit_eco_views.tcl $(TOP_ECO)/final.odb FORCE
+	$(stamp)
+$(TOP_ECO)/views/vlsu.lef: $(TOP_ECO)/views.stamp
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_eco_views.tcl,views_slow,$(TOP_ECO_RUN) VIEW_CORNER=SS)
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_eco_views.tcl,views_typical,$(TOP_ECO_RUN) VIEW_CORNER=TT)
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_eco_views.tcl,views_fast,$(TOP_ECO_RUN) VIEW_CORNER=FF)
@@ -129,7 +141,9 @@ $(TOP_ECO)/views/vlsu_slow.lib $(TOP_ECO)/views/vlsu_typical.lib $(TOP_ECO)/view
 # Constraints of each mode, written out on the routed ECO top
 top-eco-views: $(TOP_ECO)/views/vlsu.func.sdc
 
-$(TOP_ECO)/views/vlsu.func.sdc: flow/vlsu/kit_eco_sdc.tcl $(TOP_SDC) constraints/vlsu.shift.sdc $(TOP_ECO)/final.odb
+$(TOP_ECO)/sdc.stamp: flow/vlsu/kit_eco_sdc.tcl $(TOP_SDC) constraints/vlsu.shift.sdc $(TOP_ECO)/final.odb FORCE
+	$(stamp)
+$(TOP_ECO)/views/vlsu.func.sdc: $(TOP_ECO)/sdc.stamp
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_eco_sdc.tcl,sdc_func,$(TOP_ECO_RUN) SDC_MODE=func)
 	$(call route_stage,$(TOP_ECO),flow/vlsu/kit_eco_sdc.tcl,sdc_shift,$(TOP_ECO_RUN) SDC_MODE=shift)
 $(TOP_ECO)/views/vlsu.shift.sdc: $(TOP_ECO)/views/vlsu.func.sdc ;
