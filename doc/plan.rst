@@ -582,7 +582,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. Each mutant is drawn from the text of its own
 expression, so the draw moved where the stream cursor, run length and read
 path were shortened (see RTL freeze), and the draw numbers below are those
-of the current RTL. The testbench catches 29 and 19 of them (96.7% and
+of the current RTL. The testbench catches 30 and 19 of them (100% and
 95.0%). These mutants survived an earlier run and are now caught:
 
 .. list-table::
@@ -609,6 +609,12 @@ of the current RTL. The testbench catches 29 and 19 of them (96.7% and
        every cycle in which it takes no new entry (111)
      - Run ``overlap``, which starts a narrow store on each stream number
        again while another store's unanswered writes hold every entry
+   * - When lane 5 chooses the next record to look up, it tests whether
+       the oldest released group's record is known in place of the record
+       of the group six places behind it (29)
+     - Run ``lookups``, which lets each stream's queues fill with groups
+       whose records must be looked up, and checks that every lane offers
+       the same words in the same cycles
 
 The core reset reaches the AHB side through the two-flop reset synchronizer
 into ``hclk`` and then the two-flop status synchronizer (see Clocks, resets
@@ -639,7 +645,7 @@ draw (a range-tag entry's group count loaded with one in every cycle),
 which the current draw does not contain. It stays, because it checks the
 stated line rate in that case.
 
-Two mutants survive. One of them cannot change any behaviour. The flag
+One mutant survives, and it cannot change any behaviour. The flag
 that store slot 14 or 15 is free, stuck at one where the slot pool's
 leading-one detector joins slots 12 to 15 (108), only changes the
 detector's ``found`` output when no slot is free, and leaves its index as
@@ -648,19 +654,34 @@ reserve, and that count is set to 16 with the map at reset and moves with
 it on every allocation and return, so the flag is never used while no
 slot is free.
 
-The other one changes only timing that this specification leaves free.
-Lane 5 chooses which released group's record to look up next. For the
+Mutant 29 changes only the cycle in which lane 5 offers a word. For the
 group six places behind its stream's oldest one, in half of the queue
-places, the stuck bit (29) makes it test whether the oldest group's record
-is known instead. The lane then
-looks up a later group or one already known, and that group's look-up
-waits until the oldest group has gone. Records do not change while their
-group waits, so the words and their order stay the same, and only the
-cycle in which a word is offered can move. That needs seven released
-groups of one stream waiting in one lane, which takes the lanes holding
-the stream back or bank conflicts stalling its reads, and the latency
-limit applies to neither case. No check of the interface can therefore
-catch it.
+places, the stuck bit makes the lane test whether the oldest group's
+record is known instead. That group's look-up then waits until the oldest
+group has gone, while the words and their order stay the same. The
+interface leaves that cycle free, but the eight lanes are copies of one
+partition that take each line, release and ready bit in the same cycle.
+When every group gives each lane one word (8-bit elements, line-aligned)
+and every lane is ready alike, the eight load ports must therefore make
+the same offer in every cycle, and the ``lookups`` run checks this.
+
+Each of its four rounds holds one 8-bit load stream until its queues are
+full and its lines have all arrived, and lets it go about one cycle
+before the first line of a second 8-bit stream. The second stream's
+records then arrive every cycle and take the record SRAM for forced
+writes, so the held stream's next releases find no record. The held
+stream waits again while the second stream's lines pause for 32 cycles,
+and the lanes look up its waiting records in that time. It then goes on
+while the forced writes leave no cycle for a look-up. With the mutant,
+lane 5 alone stops at the group whose record it did not look up, and the
+run fails in the first cycle in which its offer differs from lane 0's.
+The rounds cover every stream number.
+
+The case rests on the record schedule. On the current RTL it still
+catches the mutant when the held stream goes on up to two cycles earlier
+or three cycles later, and with pauses from 20 to 42 cycles. A change to
+the schedule can move these windows, so the run must be tried against the
+mutant again after one.
 
 RTL freeze
 ----------

@@ -159,12 +159,9 @@ minutes.
   T19). T21 shares T19's routed database, so the list applies to it. A
   layout change before the repair stage needs a sign-off run first and a
   new list.
-- Mutant 29 of the general draw (a stuck bit in lane 5's record look-up)
-  survives at the top. It can only move the cycle in which a word is
-  offered, in cases that the latency limit does not cover; the plan's
-  verification section says why. Mutant 108 of the control draw cannot
-  change any behaviour, as the same section explains. Mutants 99 and 111
-  are caught by two cases added after S8, which S9 counts (19 of 20).
+- Mutant 108 of the control draw cannot change any behaviour, as the
+  plan's verification section explains. Mutants 99 and 111 are caught by
+  two cases added after S8, which S9 counts (19 of 20).
 - `make signoff` was not run as one command. Its frozen steps were run
   one by one on the builds of T19 and T21 (the layout of both levels from
   an empty build folder, both whole sign-off runs with `--record`, and
