@@ -30,7 +30,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 .PHONY: lane-early lane-signoff
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-repair top-finish top-check top-early top-signoff top-views
 .PHONY: top-congestion
-.PHONY: flow-ci check-layout-fault pictures flow-clean FORCE
+.PHONY: flow-ci check-layout-fault pictures eco-pictures flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite the stamp only when the hash of the prerequisites changes
@@ -251,9 +251,12 @@ flow-ci:
 
 # Pictures of the routed levels, drawn at 0.2 um a pixel and averaged down to under 200 kB
 pictures: $(PICTURES)/vlsu_lane.png $(PICTURES)/vlsu.png
+eco-pictures: $(PICTURES)/vlsu_lane_eco.png $(PICTURES)/vlsu_eco.png
 
 PICTURE_FACTOR_vlsu_lane := 1
 PICTURE_FACTOR_vlsu := 4
+PICTURE_FACTOR_vlsu_lane_eco := 1
+PICTURE_FACTOR_vlsu_eco := 4
 $(PICTURES)/%.png: build/%/final.odb flow/picture.tcl flow/shrink_png.py
 	@mkdir -p $(@D)
 	@BLOCK=$* $(PICTURE_RUN) flow/picture.tcl > build/$*/logs/picture.log 2>&1 || { tail -20 build/$*/logs/picture.log; exit 1; }

@@ -13,6 +13,8 @@ foreach master {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} {
 }
 if {$block eq "vlsu"} {
     read_lef build/vlsu_lane/views/vlsu_lane.lef
+} elseif {$block eq "vlsu_eco"} {
+    read_lef build/vlsu_lane_eco/views/vlsu_lane.lef
 }
 read_def build/$block/final.def
 
