@@ -16,6 +16,23 @@ vlsu,setup_slack_ns,0.000612
 vlsu,synth_cells,53365
 vlsu,timed_endpoints,63286
 vlsu,wire_length_um,1.95743e+06
+vlsu_eco,bench_load_latency_cycles,8
+vlsu_eco,bench_read_line_pct,100
+vlsu_eco,bench_release_latency_cycles,1
+vlsu_eco,bench_write_line_pct,100
+vlsu_eco,cell_area_um2,12327.4
+vlsu_eco,core_area_um2,141512
+vlsu_eco,die_area_um2,145911
+vlsu_eco,excepted_endpoints,1720
+vlsu_eco,exceptions,13
+vlsu_eco,hold_slack_ns,0.003292
+vlsu_eco,max_delays_ns,13.193
+vlsu_eco,period_ns,1.111
+vlsu_eco,power_mw,293.901
+vlsu_eco,setup_slack_ns,0.006399
+vlsu_eco,synth_cells,53365
+vlsu_eco,timed_endpoints,63286
+vlsu_eco,wire_length_um,1.95676e+06
 vlsu_lane,bench_load_latency_cycles,8
 vlsu_lane,bench_read_line_pct,100
 vlsu_lane,bench_release_latency_cycles,1
