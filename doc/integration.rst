@@ -7,9 +7,10 @@ the core's L2 slice, on its north edge, and the eight arithmetic lanes,
 along its south edge. Every port is described in the interface
 specification, and the floorplan, clocking and budgets in the design plan.
 
-The design is not signed off yet: what is open stands in the README and
-in ``signoff/pending``. Both levels are routed to GDS, and the views below
-are built from the routed databases.
+You receive the kit-update ECO of the frozen design. Both of its levels
+give SIGNOFF PASS in whole and release runs of the sign-off command, and
+what is still open stands in the README. Both levels are routed to GDS,
+and the views below are built from the routed databases.
 
 Views
 -----
@@ -76,7 +77,9 @@ when a source is missing.
      - Parasitics of each level at each corner, from the ECO sign-off run
        of that level. Where that run has none, the file holds the flow's
        single extraction with the updated rules, and the manifest says so.
-       Read a lane's file for each of ``u_lane0`` to ``u_lane7``.
+       Read a lane's file for each of ``u_lane0`` to ``u_lane7``. The kit
+       has one set of extraction rules, so the three corners' files hold
+       the same extraction.
    * - ``vlsu.func.sdc``, ``vlsu.shift.sdc``
      - The constraints of each mode as read on the routed ECO top, written
        out with the port delays as plain figures. In ``func`` the scan
@@ -119,6 +122,38 @@ them too. Three things to know when you use them:
 Timing through the SRAMs rests on their typical-only views, so those
 figures are estimates at every corner.
 
+Power and IR drop
+-----------------
+
+Connect ``VDD`` and ``VSS`` to the block's M9 straps, 39 shapes of
+``VDD`` and 40 of ``VSS``. The static drop below was computed with ideal
+supplies on all of them, so your grid's own drop to those straps comes on
+top. Each lane's drop is measured at its own M6 pins, and the top's at the
+worst lane's supply node, so the two add up.
+
+.. list-table:: Static IR drop of the ECO design (lane ES1, top ES1)
+   :header-rows: 1
+
+   * - Rail
+     - Lane
+     - Top, at the worst lane
+     - Sum
+     - Limit
+   * - ``VDD``
+     - 0.55% (3.85 mV)
+     - 1.83% (12.8 mV, ``u_lane6``)
+     - 2.38%
+     - 3%
+   * - ``VSS``
+     - 0.55% (3.88 mV)
+     - 1.95% (13.7 mV, ``u_lane7``)
+     - 2.50%
+     - 3%
+
+The block draws 293.9 mW at TT with the ``func`` workload of the
+testbench, 30.3 mW of it in each lane. The SRAMs' power is what their
+Liberty states, so power and the drop inside the lanes are estimates.
+
 The kit update ECO
 ------------------
 
@@ -144,12 +179,15 @@ ECO lane's abstract has the frozen outline and pins.
 
 Neither frozen level contains a banned cell, so the swap leaves both
 netlists as they are. The changes come from the higher wire capacitance.
-At the top, sign-off reads the stream cursors' count and address logic
-about 30 ps slower than the router does on the same wires, and a first
-ECO that met setup in the router missed it at SS by 5.2 ps in a sign-off
-trial. The top's ECO therefore swaps the logic on the worst path to each
-endpoint that this trial passed by less than 10 ps to SLVT, keeping each
-cell's footprint. The list of those endpoints is kept in ``eco/``.
+At the top, sign-off reads long register paths up to 30 ps slower than
+the router does on the same wires, so the top's ECO swaps to SLVT the
+logic on the worst path to each endpoint that the frozen top's sign-off
+run passed by less than 20 ps at SS, keeping each cell's footprint. The
+updated lane's slow view asks up to 7 ps more setup at its chaining pins,
+and the chaining inputs into ``u_lane4`` then missed setup at SS in a first
+ECO. Their hold buffers are taken out where the first ECO's sign-off run
+shows the hold at FF to spare them (four buffers). Both lists of endpoints
+are kept in ``eco/``.
 
 .. list-table:: Cells changed by the ECO (``make lane-eco``, ``make top-eco``)
    :header-rows: 1
@@ -167,16 +205,18 @@ cell's footprint. The list of those endpoints is kept in ``eco/``.
      - 0
      - hold buffers added, cells resized by the repair
    * - ``vlsu``
-     - 37
-     - 0
-     - 224
+     - 31
+     - 4
+     - 210
      - 0
      - buffers added on the nets from lane pins that came within 10% of
-       the slew limit, cells swapped to SLVT
+       the slew limit, cells swapped to SLVT, hold buffers taken out on
+       the chaining inputs into ``u_lane4``
 
 Fill and tap cells are not counted. The lanes stay where they were, and
 the ECO's sign-off configuration holds the top to the frozen ports, pins
-and their order, the outline and the placement of the frozen cells.
+and their order, the outline and the placement of the frozen cells, with
+the four removed hold buffers listed as exceptions.
 
 Connecting the memory side
 --------------------------

@@ -1,5 +1,7 @@
 # waal-vlsu
 
+Version 1.0
+
 The chained vector load-store unit of a vector core, on ASAP7 at 900 MHz.
 It sits between one L2 slice and the core's eight arithmetic lanes and moves
 unit-stride and strided streams of 8- to 64-bit elements, one 64-byte line
@@ -9,63 +11,84 @@ the group wakeup. Eight copies of the hardened lane partition `vlsu_lane`
 hold the element select, the load and store buffers and the scoreboard
 slices (32 SRAM macros in all).
 
-![Routed top level](runs/pictures/vlsu.png)
+![Routed top level after the kit-update ECO](runs/pictures/vlsu_eco.png)
 
-Both levels give SIGNOFF PASS in whole runs of the sign-off command, on
-layouts built from an empty build folder: the lane partition in run lane
-S5 and the top level in run S9, on top layout T21. The project's own
-checks pass on them: scan shift through every chain, the four-state reset
-check, flat timing of the top with its lanes, the SLVT share, the routed
-size against the corrected plan and the floorplan checks. The top passes
-setup at SS with only +0.6 ps on its chaining inputs, short of the margin
-that the kit-update ECO is meant to start from, and the ECO, the hand-off
-views and the release are not done, so the block is not yet released (Open
-items).
+The block is handed over as the kit-update ECO of the frozen design. Both
+ECO levels give SIGNOFF PASS in whole runs of the sign-off command and in
+its release runs (lane ES1 and ER1, top ES1 and ER1), and the project's
+own checks pass on the ECO: no banned cell, outlines, pins and macro
+placements as frozen, scan shift through every chain, the four-state reset
+check, flat timing, the SLVT share and the routed size. The frozen design
+gave SIGNOFF PASS at both levels as well (lane S5, top S9). `make handoff`
+writes the hand-off views from the signed-off ECO (see
+[doc/integration.rst](doc/integration.rst)).
+
+The release is not signed off as a whole, because `make signoff` was never
+run as one command from a clean checkout. Every step of it was run one by
+one on the builds that the figures come from. The frozen top also passes
+setup at SS by only +0.6 ps, short of the 20 ps it was meant to leave for
+the ECO, and the ECO top passes by +6.4 ps. Both stand under Open items.
 
 The RTL was frozen at commit 09fc1ad; one change since, to the stream
 cursors' next-run logic (commit e0235b8), is described under RTL freeze in
-doc/plan.rst. What is still open stands under Open items below.
+doc/plan.rst.
 
 ## Targets and results
 
-The figures come from commit 6a06112: lane S5 and top S9 are whole runs
-of the sign-off command on both levels built from an empty build folder
-(lane and top T19), with the top's repair stage run again on T19's
-routed database (T21). Flat timing ran on the netlists and extraction of
-S8, an earlier run on the same layout.
+The frozen design's figures come from commit 6a06112 (lane S5 and top S9,
+on layouts built from an empty build folder; the top's layout is T21).
+The ECO's figures come from lane E1 and top E3, the ECO layouts, and
+their whole runs with `--record`, lane ES1 (commit 37b594a) and top ES1
+(commit 7c5d079, the tree of the release); lane ER1 (commit a1b623c) and
+top ER1 (commit 22edabb) are their release runs. Flat
+timing ran on the netlists and extraction of S8 (the frozen top, same
+layout as S9) and of ES1.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, top S9 |
-| Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
-| Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns | slack 0 or more | lane +31.2 ps; top +0.6 ps in `func` (a chaining input into `u_lane7`), +317.5 ps in `shift` | lane S5, top S9 |
-| Setup at TT and FF, `func` and `shift` | slack 0 or more | lane +120.3 and +153.7 ps; top +209.1 and +298.8 ps | lane S5, top S9 |
-| Hold at SS, TT and FF | slack 0 or more | lane +15.4 ps at FF; top +3.7 ps at FF (`chn_ld_ready[31]` into `u_lane7`) | lane S5, top S9 |
-| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 ps between registers, +4.0 ps at ports | `make flat-timing` on S8, runs/flat-timing.csv |
-| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD: lane 0.55% + top 1.82% = 2.37%; VSS: lane 0.55% + top 1.94% = 2.49% (table below) | lane S5, top S9 |
-| DRC and LVS | no class beyond a stock block's | both levels pass; the top's 184,015 markers (on 310 of 1,548 windows) lie in the 17 rules that stock blocks also break; LVS traces the GDS to the cells' pins, since ASAP7 has no LVS deck | lane S5, top S9 |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `make scan-top` on T21 |
-| Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` on the RTL |
-| Lane starting utilization | 54% | 53.9% | lane placement, commit ab0d25a |
-| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | lane S5, top S9 |
-| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.6%, routed | lane S5, top T21 (`make vt-share`) |
-| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073, 0.03% over the plan and 21.9% over the estimate | lane S5, top S9 (`make size-check`) |
-| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | top S9, lane S5, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% (29 of 30, 19 of 20); lane 86.7% and 85.0% | top S9, lane S5 |
+| Target | Limit | Frozen design | ECO design | Runs |
+|---|---|---|---|---|
+| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | 100% and 100% | testbench `workload`; top S9, top ES1 |
+| Load latency, last line to first chained word | at most 11 cycles | 8 cycles | 8 cycles | same |
+| Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | 1 cycle | same |
+| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more | lane +31.2 ps; top +0.6 ps (`chn_ld_ready[29]` into `u_lane7`) | lane +30.4 ps; top +6.4 ps (`chn_ld_ready[30]` into `u_lane7`) | lane S5, top S9; lane ES1, top ES1 |
+| Setup at SS, `shift` | slack 0 or more | lane +41.7 ps; top +317.5 ps | lane +41.0 ps; top +310.9 ps | same |
+| Setup at TT and FF, `func` | slack 0 or more | lane +120.3 and +153.7 ps; top +209.1 and +298.8 ps | lane +119.9 and +153.3 ps; top +207.2 and +297.4 ps | same |
+| Setup at TT and FF, `shift` | slack 0 or more | lane +109.1 and +145.9 ps; top +496.5 and +599.1 ps | lane +108.7 and +145.6 ps; top +491.1 and +594.5 ps | same |
+| Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.0, +26.2, +15.4 ps; top +38.9, +21.2, +3.7 ps | lane +47.7, +29.4, +15.4 ps; top +39.1, +21.7, +3.3 ps | same |
+| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 and +4.0 ps | SS setup +13.3 and +17.9 ps; FF hold +5.8 and +3.4 ps | `make flat-timing` on S8, `make eco-flat-timing` on ES1 (runs/flat-timing.csv, runs/flat-timing-eco.csv) |
+| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD 0.55% + 1.82% = 2.37%; VSS 0.55% + 1.94% = 2.49% | VDD 0.55% + 1.83% = 2.38%; VSS 0.55% + 1.95% = 2.50% | lane S5, top S9; lane ES1, top ES1 (table below) |
+| DRC and LVS | no class beyond a stock block's | pass; the top's 184,015 markers lie in the 17 rules that stock blocks also break | pass; 184,653 such markers | same; LVS traces the GDS to the cells' pins, since ASAP7 has no LVS deck |
+| Banned cells of the kit update | none | none at either level | none at either level | `make banned-check` and `banned-check-fault` |
+| Outline, pins and macro placements as frozen | identical | | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) | `make frozen-check` and `frozen-check-fault`, the frozen check of lane ES1 and top ES1 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | the same, no mismatch | `make scan-lane`, `scan-top` on T21; `make eco-scan-lane`, `eco-scan-top` |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL) | none unknown (ECO netlists) | `make xcheck`, `make eco-xcheck` |
+| Lane starting utilization | 54% | 53.9% | unchanged | lane placement, commit ab0d25a |
+| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | unchanged | lane S5, top S9; lane ES1, top ES1 |
+| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | unchanged | top T19 |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` on T21, `make eco-vt-share` |
+| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S5 and S9, `make eco-size-check` on ES1 |
+| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S9, lane S5, and CI |
+| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% in S9 (29 of 30, 19 of 20), 100% and 95.0% with run `lookups`; lane 86.7% and 85.0% | top 100% and 95.0%; lane 86.7% and 80.0% | top S9, a run of the bench, coverage and mutant checks alone at 0ee9b3b, top ES1, lane S5, lane ES1 |
+| Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S9, top ES1 |
 
 Static IR drop per rail, the lane's own drop and the top's drop at the
 lane's supply node, where each adds to the other, against the 3% of the
 specification:
 
-| Rail | Lane, at its M6 pins | Top, at the worst lane's supply node | Sum |
-|---|---|---|---|
-| VDD | 0.55% (3.85 mV) | 1.82% (12.7 mV, `u_lane6`) | 2.37% |
-| VSS | 0.55% (3.88 mV) | 1.94% (13.6 mV, `u_lane7`) | 2.49% |
+| Rail | Design | Lane, at its M6 pins | Top, at the worst lane's supply node | Sum |
+|---|---|---|---|---|
+| VDD | frozen | 0.55% (3.85 mV) | 1.82% (12.7 mV, `u_lane6`) | 2.37% |
+| VSS | frozen | 0.55% (3.88 mV) | 1.94% (13.6 mV, `u_lane7`) | 2.49% |
+| VDD | ECO | 0.55% (3.85 mV) | 1.83% (12.8 mV, `u_lane6`) | 2.38% |
+| VSS | ECO | 0.55% (3.88 mV) | 1.95% (13.7 mV, `u_lane7`) | 2.50% |
+
+The kit-update ECO added 82 cells and resized 27 in the lane, and in the
+top added 31, removed 4 hold buffers and resized 210. Nothing was moved
+(runs/2026-12-21-kit-eco.rst).
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
-The closing runs are recorded in runs/2026-12-21-top-closure.rst.
+The closing runs of the frozen design are recorded in
+runs/2026-12-21-top-closure.rst and those of the ECO in
+runs/2026-12-21-kit-eco.rst.
 
 ## Documents
 
@@ -129,53 +152,65 @@ banned cell in either netlist, outlines, pins and macro placements as
 frozen, and the checks above on the ECO netlists), and writes the
 hand-off views (`make handoff`). It runs outside CI. On 15 cores the
 layout of both levels took 27 minutes from an empty build folder, the
-lane's whole run 22 minutes and the top's 2 h 10 min (S6), most of it in
+lane's whole run 22 minutes and the top's 1 h 25 min (S9), most of it in
 the constraint audits at SS, which search from each of the top's 2,626
-ports twice. Other targets: `make model` (ordering models),
+ports twice. The ECO layouts took about 5 minutes for the lane and 13 for
+the top, and their whole runs 25 minutes and 1 h 18 min (lane ES1, top
+ES1). The release runs are `signoff run signoff/vlsu_lane_eco.toml
+--release` and `signoff run signoff/vlsu_eco.toml --release`, after the
+whole runs with `--record` and with runs/signoff.csv committed. Other targets: `make model` (ordering models),
 `make lane-finish`, `make top-finish` (layout of each level to GDS),
-`make top-views`, `make pictures`, `make help`. The layout steps repeat exactly: built again from the top's
+`make top-views`, `make pictures`, `make eco-pictures`, `make help`. The layout steps repeat exactly: built again from the top's
 synthesis in a separate folder, with the same lane, the top's routed
 database, DEF and SPEF of run T17 came out byte for byte the same, in 18
 minutes.
 
 ## Open items
 
-`signoff/pending` holds no row. Beyond the limits, these items are open:
+`signoff/pending` holds no row. These items are open:
 
-- Setup margin at the top. The top passes setup at SS by +0.6 ps in its
-  own runs (S8 and S9) and by +6.7 ps flat, short of the 20 ps that the
-  kit update's higher wire capacitance is meant to start from. The last
-  paths are the chaining inputs into lanes 7 and 4, whose budget leaves
-  about 20 ps between the top's 390 ps and the lane's input path, and
-  which carry hold buffers at FF. The repair stage times SS and FF in one
-  session, where the port budgets' reference register lies 11.5 ps earlier
-  at SS than with SS alone, as sign-off times it, so its repair reads
-  these paths about 10 ps better than sign-off does. Between registers the
-  worst is +6.8 ps (`u_read_path.replay_offset` from `input_tag`); the
-  stream cursors have +21.1 ps and the stream table's command response
-  more than +25 ps.
-- The repair stage takes its last SLVT swaps from a list of endpoints
-  that a sign-off run wrote (`flow/vlsu/setup_endpoints.txt`, from S7 on
-  T19). T21 shares T19's routed database, so the list applies to it. A
-  layout change before the repair stage needs a sign-off run first and a
-  new list.
-- Mutant 108 of the control draw cannot change any behaviour, as the
-  plan's verification section explains. Mutants 99 and 111 are caught by
-  two cases added after S8, which S9 counts (19 of 20).
-- `make signoff` was not run as one command. Its frozen steps were run
-  one by one on the builds of T19 and T21 (the layout of both levels from
-  an empty build folder, both whole sign-off runs with `--record`, and
-  every own check with its fault target); its ECO steps were not.
-- The kit-update ECO is not signed off, and the release is not made. Its
-  scripts stand (`make kit-update`, `make lane-eco`, `make top-eco`,
-  `make handoff` and the ECO's own checks) and were tried on the earlier
-  frozen layouts (lane S4 and top T18), not on T21. There, the lane ECO's
-  whole run passed every check but `record`, for want of a recorded row,
-  and the top ECO passed slack (+5.8 ps setup at SS, +5.9 ps hold at FF),
-  electrical and frozen in a run of those checks alone. Its SLVT list
-  (`eco/setup_endpoints.txt`) belongs to T18 and must be made again on
-  the final frozen top. The four-state reset check passes on the ECO
-  netlists of lane S4 and top T18.
+- `make signoff` was not run as one command from a clean checkout, so the
+  release is not signed off as a whole. Its steps were run one by one on
+  the builds that the figures come from: both frozen levels built from an
+  empty build folder and run whole with `--record` (lane S5, top S9), the
+  ECO of both levels on those databases (lane E1, top E3) with its whole
+  runs (lane ES1, top ES1) and release runs (lane ER1, top ER1), and every
+  own check with its fault target on both designs. The lane's release run
+  ER1 ran at commit a1b623c, before the testbench run `lookups` was added.
+- Setup margin at the top. The frozen top passes setup at SS by +0.6 ps in
+  its own runs (S8 and S9) and by +6.7 ps flat, short of the 20 ps that
+  the kit update's higher wire capacitance was meant to start from; the
+  ECO top passes by +6.4 ps. The last paths are the chaining inputs into
+  `u_lane7`, each an input buffer and a hold buffer between the port and
+  the lane pin. Their budget leaves a narrow window: at these four pins,
+  setup at SS and hold at FF add up to only 10 to 20 ps (S9), and a cell
+  taken off the path gives about two to three times as much at SS as it
+  costs at FF. Three changes raised the margin elsewhere but not here: the
+  stream cursors' logic in the RTL (the cursors now have +21.1 ps), SLVT
+  on the paths that a sign-off run listed with the removal of spare hold
+  buffers in the repair stage (S7's -4.4 ps to +0.6 ps), and in the ECO
+  the removal of hold buffers by sign-off's own hold figures (the inputs
+  into `u_lane4`, -6.4 ps to above +6.4 ps). The repair stage times SS and
+  FF in one session, where the port budgets' reference register lies
+  11.5 ps earlier at SS than with SS alone, as sign-off times it, so it
+  reads these paths about 10 ps better than sign-off. Repairing setup in
+  a session with SS alone and hold with FF alone is the next step, and was
+  not tried. Between registers the worst frozen path has +6.8 ps
+  (`u_read_path.replay_offset` from `input_tag`).
+- The frozen top's repair stage takes its last SLVT swaps from a list of
+  endpoints that a sign-off run wrote (`flow/vlsu/setup_endpoints.txt`,
+  from S7 on T19), and the ECO top takes its SLVT list from S9 and its
+  list of spare hold buffers from a first ECO's sign-off run (both in
+  `eco/`). A layout change before either stage needs a sign-off run first
+  and new lists.
+- Mutant 108 of the top's control draw cannot change any behaviour, as
+  the plan's verification section explains. The lane's draw leaves
+  survivors at 86.7% and 80.0% (lane ES1), above the limits; mutant 105 of
+  its control draw was caught by run `streams` in lane S5 and survived in
+  lane ES1, on the same RTL with a testbench that had gained two cases in
+  between, and the cause was not traced.
+- The parasitics of the three corners in the hand-off are one extraction,
+  since the kit has one set of extraction rules for every corner.
 
 The SRAM views are typical-only abstracts, so figures that rest on them
 (timing through the SRAMs, power and IR drop inside the lanes) are
