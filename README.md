@@ -39,7 +39,7 @@ The frozen design's figures come from commit 6a06112 (lane S5 and top S9,
 on layouts built from an empty build folder; the top's layout is T21).
 The ECO's figures come from lane E1 and top E3, the ECO layouts, and
 their whole runs with `--record`, lane ES1 (commit 37b594a) and top ES1
-(commit 7c5d079, the tree of the release); lane ER1 (commit a1b623c) and
+(commit 7c5d079); lane ER1 (commit a1b623c) and
 top ER1 (commit 22edabb) are their release runs. Flat
 timing ran on the netlists and extraction of S8 (the frozen top, same
 layout as S9) and of ES1.
