@@ -70,7 +70,8 @@
       "+test=ahb_reset",
       "+test=refused",
       "+test=unaligned",
-      "+test=streams"
+      "+test=streams",
+      "+test=lookups"
     ]
   },
   "spec": "doc/interface.rst",
