@@ -683,6 +683,110 @@ or three cycles later, and with pauses from 20 to 42 cycles. A change to
 the schedule can move these windows, so the run must be tried against the
 mutant again after one.
 
+The lane partition has a draw of its own, 30 mutants over all modules and
+20 in control logic, taken from the lane's RTL alone. It is tested through
+the top-level testbench, in which every one of the eight lane instances
+carries the mutant. The testbench catches 26 of 30 and 18 of 20 (86.7% and
+90.0%). These mutants survived an earlier run of that draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw number)
+     - Outcome
+   * - The test of whether a stream's issue pointer has reached the free
+       place of the lane's queue of released groups is stuck at true, for
+       one stream number (97)
+     - Caught by run ``strided``, which gives lanes 4 to 7 a group with no
+       word, then exactly seven groups on the same stream number, then
+       one more group
+   * - When a new record enters the lane's four recent records, the third
+       place's valid bit is loaded with the second's inverted (105)
+     - Caught by run ``lookups``
+   * - The clock gate of the drain line's output register has its test
+       input inverted, so it is always open (8)
+     - Cannot change any behaviour (see below)
+   * - A look-up of a waiting group's record reads the record SRAM even
+       when the record is among the recent ones (12)
+     - Cannot change any behaviour (see below)
+   * - A look-up that finds its record among the recent ones marks every
+       other place of the stream's queue as known, and not its own (91)
+     - Cannot change any behaviour (see below)
+   * - Bit 7 of byte 13 of the drain window reads as one in the seventh
+       byte of the placed run (28)
+     - Cannot change any behaviour (see below)
+   * - A record that moves from the first to the second recent place is
+       marked as not yet written to the record SRAM (4)
+     - Survives
+   * - The turn of the store-slot reports moves only in cycles with no
+       report, and stays while reports wait (108)
+     - Survives
+
+With mutant 97, a stream whose queue is empty takes the entry at its free
+place as a finished group when that entry still holds an old group with no
+word at the lane. The lane then moves its issue pointer past the free
+place, and it offers a word of a finished group again or never offers the
+next group. An entry like that is left only by a group of fewer than eight
+elements, at the lanes that get none of them, and it is met only when the
+queue runs empty while its free place lies on it. The queue has eight
+places, so the seven groups that follow the empty one bring the free place
+back to it. The case runs once for every stream number.
+
+With mutant 105, the third recent place counts as valid while the second
+is empty, so a release or a look-up can take the word count of a stale
+record. In the ``lookups`` run the lanes then end a group of the busy
+stream at the wrong word. The lane's own sign-off runs the same ten runs
+as the top's, ``lookups`` included.
+
+Mutant 8 lets the drain output register (``dr_data``, ``dr_mask``) load
+the placed line in every cycle, where it would otherwise load only while a
+line is placed and in the cycle after. The placed line is zero whenever
+nothing is placed, because the byte count that selects its bytes is zero
+in every cycle in which its valid bit is low, and the register already
+holds zero in those cycles, since it loaded the zero line in the cycle
+after the last placement. With and without the mutant, the register
+therefore holds the same value in every cycle after the lane reset, at
+either level of ``scan_en``.
+
+Mutants 12 and 91 act only in a cycle in which a lane looks up a waiting
+group's record and finds it among its four recent records, and that never
+happens. A group waits for a look-up only when its release found its
+record neither among the recent records nor by an SRAM read, the read
+being blocked by a forced write. The top releases a group only after every
+lane has reported it complete, and a lane makes the group's record in that
+same cycle. A release that misses the recent records therefore comes after
+four newer records have pushed the group's own one out. A record enters
+the recent places only when a group completes, and a group in the same
+slot cannot complete before the slot is freed by every lane and allocated
+again, and a lane frees the slot only after the group's record is known
+and its words have been taken. The look-up therefore always misses the
+recent records. A probe of every testbench run, with a counter on each
+lane, saw no such cycle.
+
+Mutant 28 changes a bit that the seventh byte of the placed run reads only
+when the run starts at the last byte of the window's older word and spills
+into the newer one. The run starts at byte 7 of a word only for 8-bit
+elements, and then only at the lane's eighth element of the group. The
+drain generator keeps every drain line within one group, so a spilled run
+would need a ninth element of the same lane in that group, which does not
+exist. The same probe saw no drain line past the end of its group and no
+run that starts at byte 7 and spills.
+
+Mutants 4 and 108 change only the cycle of an internal event, and no check
+of the testbench sees them. With mutant 4 a lane writes a record to the
+record SRAM a second time with the same contents, which takes SRAM cycles
+that a release read or a look-up could have used, so a waiting group can
+be offered later. Every lane carries the mutant and sees the same records,
+so the lanes stay in step. With the lanes ready, a group is released
+within two cycles of its record, which is then still among the recent
+ones, so the load latency that the interface bounds does not change. With
+mutant 108 the store-slot reports of a lane are taken in a different order
+when two of them wait together, which needs a group with no word at the
+lane to be allocated in the cycle in which another group's last word is
+written. The top then learns of one of the groups later, and its drain can
+start later. The interface fixes no cycle for that drain. Both mutants
+stay counted as survivors.
+
 RTL freeze
 ----------
 
