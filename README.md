@@ -67,7 +67,7 @@ layout as S9) and of ES1.
 | SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` on T21, `make eco-vt-share` |
 | Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S5 and S9, `make eco-size-check` on ES1 |
 | Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S9, lane S5, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% in S9 (29 of 30, 19 of 20), 100% and 95.0% with run `lookups`; lane 86.7% and 85.0% | top 100% and 95.0%; lane 86.7% and 80.0% | top S9, a run of the bench, coverage and mutant checks alone at 0ee9b3b, top ES1, lane S5, lane ES1 |
+| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% in S9 (29 of 30, 19 of 20); lane 86.7% and 85.0% in S5 | top 100% and 95.0% (ES1); lane 86.7% and 80.0% (lane ES1) | With the testbench of the release (runs of the bench, coverage and mutant checks alone at 2c41408): top 100% and 95.0%, lane 86.7% and 90.0% (26 of 30, 18 of 20) |
 | Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S9, top ES1 |
 
 Static IR drop per rail, the lane's own drop and the top's drop at the
@@ -203,12 +203,19 @@ minutes.
   list of spare hold buffers from a first ECO's sign-off run (both in
   `eco/`). A layout change before either stage needs a sign-off run first
   and new lists.
-- Mutant 108 of the top's control draw cannot change any behaviour, as
-  the plan's verification section explains. The lane's draw leaves
-  survivors at 86.7% and 80.0% (lane ES1), above the limits; mutant 105 of
-  its control draw was caught by run `streams` in lane S5 and survived in
-  lane ES1, on the same RTL with a testbench that had gained two cases in
-  between, and the cause was not traced.
+- Mutants. Mutant 108 of the top's control draw cannot change any
+  behaviour, as the plan's verification section explains. In the lane's
+  draw, mutants 8, 12, 28 and 91 cannot change any behaviour either, by
+  the arguments in the same section, and mutants 4 (a record written to
+  the record SRAM a second time with the same contents) and 108 (finished
+  store slots reported in another order) survive: both move only internal
+  timing, and no check that the specification supports was found. Mutant
+  105 of the lane's control draw was caught by run `streams` in lane S5 and
+  survived in lane ES1, on the same RTL with a testbench that had gained
+  two cases in between; the lane's description now runs `lookups` too,
+  which catches it. The whole runs of the ECO ran before the testbench's
+  last cases (`lookups` in the lane's description and the new case in
+  `strided`), which only the partial runs at 2c41408 count.
 - The parasitics of the three corners in the hand-off are one extraction,
   since the kit has one set of extraction rules for every corner.
 
