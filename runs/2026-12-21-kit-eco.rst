@@ -147,4 +147,22 @@ as frozen), ``eco-scan-lane``, ``eco-scan-top`` (70 chains, no mismatch),
 from the plan), and each fault target refused its damaged input.
 ``make handoff`` wrote 14 files and checked them against its manifest.
 
-RELEASE_PLACEHOLDER
+Release runs
+------------
+
+The release runs apply the release bars, under which nothing may be open
+and the main figures must lie within 2% of ``runs/signoff.csv``. Lane ER1
+(commit a1b623c, 6 cores, 25 minutes) gave SIGNOFF PASS with 30 checks,
+and top ER1 (commit 22edabb, 10 cores, 1 h 26 min) gave SIGNOFF PASS with
+31 checks:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vlsu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both ran before the testbench's last cases (run ``lookups`` in the lane's
+description and a new case in ``strided``). Those count only in runs of
+the bench, coverage and mutant checks alone at commit 2c41408 (top 30 of
+30 and 19 of 20, lane 26 of 30 and 18 of 20). ``make signoff`` was not run
+as one command from a clean checkout.
