@@ -161,8 +161,10 @@ and top ER1 (commit 22edabb, 10 cores, 1 h 26 min) gave SIGNOFF PASS with
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vlsu_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Both ran before the testbench's last cases (run ``lookups`` in the lane's
-description and a new case in ``strided``). Those count only in runs of
-the bench, coverage and mutant checks alone at commit 2c41408 (top 30 of
-30 and 19 of 20, lane 26 of 30 and 18 of 20). ``make signoff`` was not run
+Top ES1 and ER1 include the testbench run ``lookups``; lane ES1 and ER1
+ran before it. Both levels' whole runs came before the last two testbench
+changes (``lookups`` in the lane's description and a new case in
+``strided``), which runs of the bench, coverage and mutant checks alone at
+commit 2c41408 count (top 30 of 30 and 19 of 20, lane 26 of 30 and 18 of
+20). ``make signoff`` was not run
 as one command from a clean checkout.
