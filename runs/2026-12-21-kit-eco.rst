@@ -162,9 +162,10 @@ and top ER1 (commit 22edabb, 10 cores, 1 h 26 min) gave SIGNOFF PASS with
     SIGNOFF PASS vlsu_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Top ES1 and ER1 include the testbench run ``lookups``; lane ES1 and ER1
-ran before it. Both levels' whole runs came before the last two testbench
-changes (``lookups`` in the lane's description and a new case in
-``strided``), which runs of the bench, coverage and mutant checks alone at
-commit 2c41408 count (top 30 of 30 and 19 of 20, lane 26 of 30 and 18 of
-20). ``make signoff`` was not run
+ran before it. Two testbench changes came after them all: ``lookups`` in
+the lane's description and a new case in ``strided``. The lane's release
+run lane ER2 (commit ff1c629, 6 cores, 31 minutes) has them and gave
+SIGNOFF PASS with 30 checks, its mutants at 26 of 30 and 18 of 20. For the
+top they count only in a run of the bench, coverage and mutant checks alone
+at commit 2c41408 (30 of 30 and 19 of 20). ``make signoff`` was not run
 as one command from a clean checkout.

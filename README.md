@@ -15,7 +15,7 @@ slices (32 SRAM macros in all).
 
 The block is handed over as the kit-update ECO of the frozen design. Both
 ECO levels give SIGNOFF PASS in whole runs of the sign-off command and in
-its release runs (lane ES1 and ER1, top ES1 and ER1), and the project's
+its release runs (lane ES1 and ER2, top ES1 and ER1), and the project's
 own checks pass on the ECO: no banned cell, outlines, pins and macro
 placements as frozen, scan shift through every chain, the four-state reset
 check, flat timing, the SLVT share and the routed size. The frozen design
@@ -39,8 +39,8 @@ The frozen design's figures come from commit 6a06112 (lane S5 and top S9,
 on layouts built from an empty build folder; the top's layout is T21).
 The ECO's figures come from lane E1 and top E3, the ECO layouts, and
 their whole runs with `--record`, lane ES1 (commit 37b594a) and top ES1
-(commit 7c5d079); lane ER1 (commit a1b623c) and
-top ER1 (commit 22edabb) are their release runs. Flat
+(commit 7c5d079); lane ER2 (commit ff1c629, the testbench of the
+release) and top ER1 (commit 22edabb) are their release runs. Flat
 timing ran on the netlists and extraction of S8 (the frozen top, same
 layout as S9) and of ES1.
 
@@ -67,7 +67,7 @@ layout as S9) and of ES1.
 | SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` on T21, `make eco-vt-share` |
 | Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S5 and S9, `make eco-size-check` on ES1 |
 | Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S9, lane S5, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% in S9 (29 of 30, 19 of 20); lane 86.7% and 85.0% in S5 | top 100% and 95.0% (ES1); lane 86.7% and 80.0% (lane ES1) | With the testbench of the release (runs of the bench, coverage and mutant checks alone at 2c41408): top 100% and 95.0%, lane 86.7% and 90.0% (26 of 30, 18 of 20) |
+| Mutants caught, all and control | the sign-off command's limits | top 96.7% and 95.0% in S9 (29 of 30, 19 of 20); lane 86.7% and 85.0% in S5 | top 100% and 95.0% (ES1, 30 of 30 and 19 of 20); lane 86.7% and 90.0% (lane ER2, 26 of 30 and 18 of 20) | top S9, lane S5; top ES1, lane ER2; with the testbench of the release, the top gives the same in a run of the bench, coverage and mutant checks alone at 2c41408 |
 | Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S9, top ES1 |
 
 Static IR drop per rail, the lane's own drop and the top's drop at the
@@ -174,9 +174,11 @@ minutes.
   the builds that the figures come from: both frozen levels built from an
   empty build folder and run whole with `--record` (lane S5, top S9), the
   ECO of both levels on those databases (lane E1, top E3) with its whole
-  runs (lane ES1, top ES1) and release runs (lane ER1, top ER1), and every
-  own check with its fault target on both designs. The lane's release run
-  ER1 ran at commit a1b623c, before the testbench run `lookups` was added.
+  runs (lane ES1, top ES1) and release runs (lane ER1 and ER2, top ER1), and every
+  own check with its fault target on both designs. The top's whole and
+  release runs came before the testbench's last new case (in `strided`),
+  which a run of the bench, coverage and mutant checks alone at 2c41408
+  counts; the lane's release run lane ER2 has it.
 - Setup margin at the top. The frozen top passes setup at SS by +0.6 ps in
   its own runs (S8 and S9) and by +6.7 ps flat, short of the 20 ps that
   the kit update's higher wire capacitance was meant to start from; the
@@ -213,9 +215,7 @@ minutes.
   105 of the lane's control draw was caught by run `streams` in lane S5 and
   survived in lane ES1, on the same RTL with a testbench that had gained
   two cases in between; the lane's description now runs `lookups` too,
-  which catches it. The whole runs of the ECO ran before the testbench's
-  last cases (`lookups` in the lane's description and the new case in
-  `strided`), which only the partial runs at 2c41408 count.
+  which catches it (lane ER2).
 - The parasitics of the three corners in the hand-off are one extraction,
   since the kit has one set of extraction rules for every corner.
 
