@@ -55,17 +55,10 @@ bench-signoff:
 ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-ci
 
 # Every level to GDS with its whole sign-off run, and the project's own checks; outside CI
-# Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := lane-signoff scan-lane scan-lane-fault xcheck xcheck-fault top-signoff top-views flat-timing flat-timing-fault scan-top scan-top-fault vt-share vt-share-fault size-check size-check-fault $(ECO_SIGNOFF_STEPS)
-
+# Builds and own checks go on beside the whole sign-off runs, which go one at a time (flow/signoff_all.sh).
+# Each step runs even when an earlier one failed, unless it needs that one, and the target fails if any did.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@MAKE="$(MAKE)" bash flow/signoff_all.sh
 
 # SLVT share of both routed levels, and the check seen to fail on a copy of the top whose cells are all SLVT
 vt-share:

@@ -191,10 +191,10 @@ frozen-check-fault:
 # Whole sign-off runs of both ECO levels, the lane's first, since the top's levels check reads its verdict
 .PHONY: lane-eco-signoff top-eco-signoff
 lane-eco-signoff: lane-eco
-	signoff run $(SIGNOFF_CONFIG)/vlsu_lane_eco.toml -j 8 --out build/signoff/vlsu_lane_eco
+	signoff run $(SIGNOFF_CONFIG)/vlsu_lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vlsu_lane_eco
 
 top-eco-signoff: top-eco
-	signoff run $(SIGNOFF_CONFIG)/vlsu_eco.toml -j 8 --out build/signoff/vlsu_eco
+	signoff run $(SIGNOFF_CONFIG)/vlsu_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vlsu_eco
 
 # Own checks on the ECO design, by the frozen design's targets with the ECO's files
 # The ECO restitches no chain, so the chain lengths come from the frozen levels' placement logs. Flat timing
@@ -265,8 +265,3 @@ handoff-fault:
 	    echo "handoff-fault: FAIL the check passed a hand-off without its abstract"; exit 1; fi
 	@grep -h "FAIL" $(ECO_FAULT)/handoff.log
 	@echo "handoff-fault: the check refused the hand-off without its abstract"
-
-# ECO steps of make signoff, run after the frozen design's
-ECO_SIGNOFF_STEPS := lane-eco-signoff top-eco-signoff banned-check banned-check-fault frozen-check frozen-check-fault \
-    eco-scan-lane eco-scan-top eco-scan-top-fault eco-xcheck eco-flat-timing eco-flat-timing-fault eco-vt-share \
-    eco-size-check handoff handoff-fault

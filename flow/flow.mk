@@ -10,6 +10,9 @@ LANE := build/vlsu_lane
 TOP := build/vlsu
 EARLY := build/signoff-early
 SIGNOFF_CONFIG ?= signoff
+# Whole sign-off runs: cores, and options such as --record or --release
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 PICTURES := build/pictures
 
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -34,12 +37,13 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 .DELETE_ON_ERROR:
 
 # Rewrite the stamp only when the hash of the prerequisites changes
+# The new hash goes to a file of the shell's own, since make signoff runs make twice side by side.
 # Each stage saves a database under build/BLOCK/ and depends on its stamp alone, so it runs again when the
 # content of its inputs changes, never for a date.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Run one stage script of the router in a block's build folder, keeping its log, with any settings given
@@ -119,7 +123,7 @@ $(LANE)/views/vlsu_lane_slow.lib $(LANE)/views/vlsu_lane_typical.lib $(LANE)/vie
 
 # Lane sign-off, whole, on the routed lane and its GDS
 lane-signoff: $(LANE)/final.gds $(LANE)/views/vlsu_lane.lef
-	signoff run $(SIGNOFF_CONFIG)/vlsu_lane.toml -j 8 --out build/signoff/vlsu_lane
+	signoff run $(SIGNOFF_CONFIG)/vlsu_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vlsu_lane
 
 lane-check: $(LANE)/place.odb
 	python3 flow/vt_share.py $(LANE)/place.def
@@ -216,7 +220,7 @@ $(PICTURES)/vlsu_congestion.png: $(TOP)/reports/route_guides.txt $(TOP)/place.de
 
 # Top sign-off, whole, after the lane's own
 top-signoff: $(TOP)/final.gds
-	signoff run $(SIGNOFF_CONFIG)/vlsu.toml -j 8 --out build/signoff/vlsu
+	signoff run $(SIGNOFF_CONFIG)/vlsu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vlsu
 
 top-check: $(TOP)/place.odb
 	python3 flow/vt_share.py $(TOP)/place.def
