@@ -787,6 +787,22 @@ written. The top then learns of one of the groups later, and its drain can
 start later. The interface fixes no cycle for that drain. Both mutants
 stay counted as survivors.
 
+An assertion in the testbench cannot catch them either. Both show only
+inside the lane, at the record SRAM's pins and in the order of
+``wk_st_done_slot``, and the sign-off command's design check refuses a
+testbench that reaches inside the design, by a hierarchical name through
+``dut`` or by ``bind``. Its mutant runs also simulate the lane flattened,
+so the lane's internal signals have no names there. A check bound into
+every lane, which allows each record exactly one SRAM write and holds the
+store-slot reports to their turn, was tried on the lane's draw with that
+design check left out. It caught mutant 4 in run ``lookups`` (27 of 30,
+18 of 20), and every run passed without a mutant. Mutant 108 still
+survived, because its order differs only when two reports wait together
+with the turn between their slots. Two reports of a lane waited together
+only in a few cycles of run ``backpressure``, and their order was the
+same with the mutant. The design check failed on the bound check, so the
+testbench does not contain it.
+
 RTL freeze
 ----------
 
