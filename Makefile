@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 LEVELS := vlsu_lane vlsu
 
-.PHONY: help ci unit bench-signoff signoff vt-share vt-share-fault size-check size-check-fault clean
+.PHONY: help ci unit bench-signoff signoff signoff-tally signoff-tally-fault vt-share vt-share-fault size-check size-check-fault clean
 
 help:
 	@echo "make ci              the checks that run at every landing (the README's test command)"
@@ -59,6 +59,19 @@ ci: unit bench-signoff bench-4state bench-4state-fault xcheck xcheck-fault flow-
 # Each step runs even when an earlier one failed, unless it needs that one, and the target fails if any did.
 signoff:
 	@MAKE="$(MAKE)" bash flow/signoff_all.sh
+
+# Judge the list of steps of the last make signoff again, and see the judgement refuse a list with one step
+# left out and one failed
+signoff-tally:
+	@bash flow/signoff_all.sh --tally build/signoff-all/steps.txt
+
+signoff-tally-fault:
+	@test -s build/signoff-all/steps.txt || { echo "signoff-tally-fault: FAIL no build/signoff-all/steps.txt"; exit 1; }
+	@mkdir -p build/signoff-tally-fault
+	@grep -v '^handoff ' build/signoff-all/steps.txt | sed 's/^xcheck 0 /xcheck 2 /' > build/signoff-tally-fault/steps.txt
+	@if bash flow/signoff_all.sh --tally build/signoff-tally-fault/steps.txt; then \
+	    echo "signoff-tally-fault: FAIL the judgement passed a list without handoff and with xcheck failed"; exit 1; fi
+	@echo "signoff-tally-fault: the judgement refused the list without handoff and with xcheck failed"
 
 # SLVT share of both routed levels, and the check seen to fail on a copy of the top whose cells are all SLVT
 vt-share:

@@ -4,8 +4,9 @@
 # The whole sign-off runs go one at a time, in the order that the levels checks need: the lane before the
 # top, the frozen design before its ECO. Builds and own checks that need no sign-off run go on beside them,
 # so that the command ends in about four hours instead of six. Each step runs even when an earlier one
-# failed, unless a step that it needs failed; such a step counts as failed. The script fails if any step
-# failed, and build/signoff-all/steps.txt lists each step with its exit code and minutes.
+# failed, unless a step that it needs failed; such a step counts as failed. The script fails unless every
+# step in STEPS ended once with exit code 0, and build/signoff-all/steps.txt lists each step with its exit
+# code and minutes.
 #
 # Settings (make's variables, passed in the environment):
 #   SIGNOFF_JOBS        cores of each whole sign-off run (default 7, beside a build of 8 threads)
@@ -14,6 +15,38 @@
 
 set -u
 cd "$(dirname "$0")/.."
+
+# Every step, each of which must end once with exit code 0
+STEPS="lane-build top-build kit-update lane-eco top-eco scan-lane scan-lane-fault xcheck xcheck-fault scan-top
+    scan-top-fault vt-share vt-share-fault size-check-fault banned-check banned-check-fault frozen-check
+    frozen-check-fault eco-scan-lane eco-scan-top eco-scan-top-fault eco-xcheck eco-vt-share lane-signoff
+    top-signoff flat-timing flat-timing-fault size-check lane-eco-signoff top-eco-signoff eco-flat-timing
+    eco-flat-timing-fault eco-size-check handoff handoff-fault"
+
+# Judge a list of ended steps: name, exit code, minutes
+tally() {
+    local file=$1 bad="" name count
+    for name in $STEPS; do
+        count=$(awk -v name="$name" '$1 == name' "$file" | wc -l)
+        if [ "$count" -ne 1 ]; then
+            bad="$bad $name(ended $count times)"
+        elif ! awk -v name="$name" '$1 == name && $2 == "0" { found = 1 } END { exit !found }' "$file"; then
+            bad="$bad $name(exit $(awk -v name="$name" '$1 == name { print $2 }' "$file"))"
+        fi
+    done
+    for name in $(awk '{ print $1 }' "$file"); do
+        case " $(echo $STEPS) " in *" $name "*) ;; *) bad="$bad $name(unknown)" ;; esac
+    done
+    if [ -n "$bad" ]; then echo "signoff: FAIL in$bad"; return 1; fi
+    echo "signoff: every step passed ($(echo $STEPS | wc -w) of $(echo $STEPS | wc -w))"
+}
+
+# Judge an earlier run's list alone: flow/signoff_all.sh --tally FILE
+if [ "${1:-}" = "--tally" ]; then
+    test -s "${2:-}" || { echo "signoff: FAIL no list of steps ${2:-}"; exit 1; }
+    tally "$2"
+    exit
+fi
 
 LOG=build/signoff-all
 MAKE_CMD=${MAKE:-make}
@@ -114,12 +147,4 @@ wait "$builds" "$frozen_checks"
 
 echo "signoff: steps, exit codes and minutes"
 column -t "$LOG/steps.txt"
-failed=$(awk '$2 != "0" { printf " %s", $1 }' "$LOG/steps.txt")
-expected=36
-count=$(wc -l < "$LOG/steps.txt")
-if [ "$count" -ne "$expected" ]; then
-    echo "signoff: FAIL $count steps ended, $expected expected"
-    exit 1
-fi
-if [ -n "$failed" ]; then echo "signoff: FAIL in$failed"; exit 1; fi
-echo "signoff: every step passed"
+tally "$LOG/steps.txt"
