@@ -96,8 +96,9 @@ top added 31, removed 4 hold buffers and resized 210. Nothing was moved
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
 The closing runs of the frozen design are recorded in
-runs/2026-12-21-top-closure.rst and those of the ECO in
-runs/2026-12-21-kit-eco.rst.
+runs/2026-12-21-top-closure.rst, those of the ECO in
+runs/2026-12-21-kit-eco.rst, and run R1 with its verdicts in
+runs/2026-12-22-release.rst.
 
 ## Documents
 
