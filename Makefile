@@ -37,7 +37,7 @@ help:
 	@echo "make lane-eco        the lane's kit ECO on the frozen lane; make top-eco the top's, on the ECO lane"
 	@echo "make handoff         the ECO design's views for the chip and their manifest, in build/handoff"
 	@echo "make signoff         every level to GDS, ECOs included, its whole sign-off run and the project's own checks"
-	@echo "                     (outside CI)"
+	@echo "                     (outside CI); make signoff-tally judges the list of its steps again"
 
 # Reference model
 unit:
