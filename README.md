@@ -15,23 +15,17 @@ slices (32 SRAM macros in all).
 
 The block is handed over as the kit-update ECO of the frozen design.
 `make signoff` ran once as one command from a clean checkout of commit
-7a97686 (run R1). It built both frozen levels and the ECO of both from an
-empty build folder, and all 35 of its steps passed. The frozen levels gave
-SIGNOFF PASS in their whole runs (lane S6, top S10), both ECO levels gave
-SIGNOFF PASS in release runs (lane ER3, top ER2), and the project's own
-checks passed on both designs. These cover no banned cell, outlines, pins
-and macro placements as frozen, scan shift through every chain, the
+da584af (run R3). It built both frozen levels and the ECO of both from an
+empty build folder, all 35 of its steps passed, and it ended with
+`signoff: every step passed (35 of 35)`. The frozen levels gave SIGNOFF
+PASS in their whole runs (lane S8, top S12), both ECO levels gave SIGNOFF
+PASS in release runs (lane ER6, top ER4), and the project's own checks
+passed on both designs. These cover no banned cell, outlines, pins and
+macro placements as frozen, scan shift through every chain, the
 four-state reset check, flat timing, the SLVT share and the routed size.
 `make handoff` wrote the hand-off views from the signed-off ECO (see
 [doc/integration.rst](doc/integration.rst)). The sign-off command thus
-signs off both levels of release 1.0 at commit 7a97686.
-
-`make signoff` itself still ended with FAIL in R1. Its last check counted
-the steps that had ended against 36, a count that took a line of its own
-script for a step. Commit 88b0d1b judges the steps by name against the
-list of all 35, and R1's list passes that judgement (`make
-signoff-tally`), but a run of `make signoff` that ends in its pass line
-is still to come.
+signs off both levels of release 1.0 at commit da584af.
 
 The frozen top passes setup at SS by +0.6 ps, short of the 20 ps that it
 was meant to leave for the kit update, and the ECO top passes by +6.4 ps.
@@ -43,41 +37,41 @@ doc/plan.rst.
 
 ## Targets and results
 
-The figures come from run R1, `make signoff` from a clean checkout of
-commit 7a97686: the frozen design's from the whole runs lane S6 and top
-S10 (with `--record`), the ECO's from the release runs lane ER3 and top
-ER2, and flat timing from the netlists and extraction of those runs. R1
-rebuilt the same layouts as the earlier runs (lane S5, top T21, lane E1,
-top E3): DEF, netlists and SPEF came out byte for byte the same, and the
-GDS files differ only in their time stamps. Every figure of S6, S10 and
-ER3 equals that of S5, S9 and lane ER2 except the mutant scores, which
-rose with the testbench's later cases.
+The figures come from run R3, `make signoff` from a clean checkout of
+commit da584af: the frozen design's from the whole runs lane S8 and top
+S12 (with `--record`), the ECO's from the release runs lane ER6 and top
+ER4, and flat timing from the netlists and extraction of those runs. R3
+gave the same figures as run R1 at commit 7a97686 (lane S6, top S10, lane
+ER3, top ER2): `--record` left runs/signoff.csv unchanged, and the flat
+timing tables differ only in the commit that they name. R1 had rebuilt
+the layouts of the earlier runs (lane S5, top T21, lane E1, top E3) byte
+for byte in DEF, netlists and SPEF (runs/2026-12-22-release.rst).
 
 | Target | Limit | Frozen design | ECO design | Runs |
 |---|---|---|---|---|
-| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | 100% and 100% | testbench `workload`; top S10, top ER2 |
+| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | 100% and 100% | testbench `workload`; top S12, top ER4 |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more | lane +31.2 ps; top +0.6 ps (`chn_ld_ready[29]` into `u_lane7`) | lane +30.4 ps; top +6.4 ps (`chn_ld_ready[30]` into `u_lane7`) | lane S6, top S10; lane ER3, top ER2 |
+| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more | lane +31.2 ps; top +0.6 ps (`chn_ld_ready[29]` into `u_lane7`) | lane +30.4 ps; top +6.4 ps (`chn_ld_ready[30]` into `u_lane7`) | lane S8, top S12; lane ER6, top ER4 |
 | Setup at SS, `shift` | slack 0 or more | lane +41.7 ps; top +317.5 ps | lane +41.0 ps; top +310.9 ps | same |
 | Setup at TT and FF, `func` | slack 0 or more | lane +120.3 and +153.7 ps; top +209.1 and +298.8 ps | lane +119.9 and +153.3 ps; top +207.2 and +297.4 ps | same |
 | Setup at TT and FF, `shift` | slack 0 or more | lane +109.1 and +145.9 ps; top +496.5 and +599.1 ps | lane +108.7 and +145.6 ps; top +491.1 and +594.5 ps | same |
 | Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.0, +26.2, +15.4 ps; top +38.9, +21.2, +3.7 ps | lane +47.7, +29.4, +15.4 ps; top +39.1, +21.7, +3.3 ps | same |
-| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 and +4.0 ps | SS setup +13.3 and +17.9 ps; FF hold +5.8 and +3.4 ps | `make flat-timing` on S10, `make eco-flat-timing` on ER2 (runs/flat-timing.csv, runs/flat-timing-eco.csv) |
-| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD 0.55% + 1.82% = 2.37%; VSS 0.55% + 1.94% = 2.49% | VDD 0.55% + 1.83% = 2.38%; VSS 0.55% + 1.95% = 2.50% | lane S6, top S10; lane ER3, top ER2 (table below) |
+| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 and +4.0 ps | SS setup +13.3 and +17.9 ps; FF hold +5.8 and +3.4 ps | `make flat-timing` on S12, `make eco-flat-timing` on ER4 (runs/flat-timing.csv, runs/flat-timing-eco.csv) |
+| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD 0.55% + 1.82% = 2.37%; VSS 0.55% + 1.94% = 2.49% | VDD 0.55% + 1.83% = 2.38%; VSS 0.55% + 1.95% = 2.50% | lane S8, top S12; lane ER6, top ER4 (table below) |
 | DRC and LVS | no class beyond a stock block's | pass; the top's 184,015 markers lie in the 17 rules that stock blocks also break | pass; 184,653 such markers | same; LVS traces the GDS to the cells' pins, since ASAP7 has no LVS deck |
 | Banned cells of the kit update | none | none at either level | none at either level | `make banned-check` and `banned-check-fault` |
-| Outline, pins and macro placements as frozen | identical | | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) | `make frozen-check` and `frozen-check-fault`, the frozen check of lane ER3 and top ER2 |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | the same, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane` and `eco-scan-top` in R1 |
+| Outline, pins and macro placements as frozen | identical | | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) | `make frozen-check` and `frozen-check-fault`, the frozen check of lane ER6 and top ER4 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | the same, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane` and `eco-scan-top` in R3 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL) | none unknown (ECO netlists) | `make xcheck`, `make eco-xcheck` |
 | Lane starting utilization | 54% | 53.9% | unchanged | lane placement, commit ab0d25a |
-| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | unchanged | lane S6, top S10; lane ER3, top ER2 |
+| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | unchanged | lane S8, top S12; lane ER6, top ER4 |
 | Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | unchanged | top T19 |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` and `make eco-vt-share` in R1 |
-| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S6 and S10, `make eco-size-check` on ER3 and ER2 |
-| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S10, lane S6, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 100% and 95.0% (30 of 30, 19 of 20); lane 86.7% and 90.0% (26 of 30, 18 of 20) | the same RTL and testbench, the same scores | top S10, lane S6; top ER2, lane ER3 |
-| Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S10, top ER2 |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` and `make eco-vt-share` in R3 |
+| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S8 and S12, `make eco-size-check` on ER6 and ER4 |
+| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S12, lane S8, and CI |
+| Mutants caught, all and control | the sign-off command's limits | top 100% and 95.0% (30 of 30, 19 of 20); lane 86.7% and 90.0% (26 of 30, 18 of 20) | the same RTL and testbench, the same scores | top S12, lane S8; top ER4, lane ER6 |
+| Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S12, top ER4 |
 
 Static IR drop per rail, the lane's own drop and the top's drop at the
 lane's supply node, where each adds to the other, against the 3% of the
@@ -97,8 +91,9 @@ top added 31, removed 4 hold buffers and resized 210. Nothing was moved
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
 The closing runs of the frozen design are recorded in
 runs/2026-12-21-top-closure.rst, those of the ECO in
-runs/2026-12-21-kit-eco.rst, and run R1 with its verdicts in
-runs/2026-12-22-release.rst.
+runs/2026-12-21-kit-eco.rst, run R1 in runs/2026-12-22-release.rst,
+and the release run R3 with its verdicts in
+runs/2026-12-22-release-R3.rst.
 
 ## Documents
 
@@ -171,10 +166,11 @@ seven cores each, while the builds and the checks that need no sign-off
 run go on beside them. A step runs even when an earlier one failed,
 unless it needs that one, and build/signoff-all/steps.txt lists each step
 with its exit code and minutes; `make signoff-tally` judges that list
-again. It runs outside CI. In R1 on 15 cores it took 4 h 19 min: the
-layout of both levels 23 minutes, the ECO layouts 10, the whole runs 21
-minutes (lane S6), 1 h 54 min (top S10), 20 minutes (lane ER3) and
-1 h 41 min (top ER2). Most of a top run goes to the
+again. It runs outside CI. In R3 on 15 cores it took 2 h 9 min: the
+layout of both levels 12 minutes, the ECO layouts 5, the whole runs 12
+minutes (lane S8), 56 minutes (top S12), 11 minutes (lane ER6) and
+49 minutes (top ER4). R1 at commit 7a97686 took 4 h 19 min
+on the 15 cores of an earlier machine. Most of a top run goes to the
 constraint audits at SS, which search from each of the top's 2,626 ports
 twice, and to DRC. Other targets: `make model` (ordering models),
 `make lane-finish`, `make top-finish` (layout of each level to GDS),
@@ -186,14 +182,12 @@ minutes.
 ## Open items
 
 `signoff/pending` holds one row of the project's own (`aim:setup_margin`),
-for the setup margin below. The sign-off command judges no check by it: a
-release run of the ECO lane at commit 7a97686 with that row gave SIGNOFF
+for the setup margin below. The sign-off command judges no check by it:
+the release runs of R3 (lane ER6, top ER4) had that row and gave SIGNOFF
 PASS. These items are open:
 
-- `make signoff` has not yet ended in its pass line, as described above.
-  R1's steps all passed, and the next run needs about 4 h 20 min.
 - Setup margin at the top. The frozen top passes setup at SS by +0.6 ps
-  (S9, S10) and by +6.7 ps flat, short of the 20 ps that the kit update's
+  (S9, S10, S12) and by +6.7 ps flat, short of the 20 ps that the kit update's
   higher wire capacitance was meant to start from, and the ECO top passes
   by +6.4 ps. The specification's limit (slack 0 or more) is met. The
   last paths are the chaining inputs into `u_lane7`, each a hold buffer
