@@ -101,7 +101,7 @@ $(TOP_ECO)/swap.odb: $(TOP_ECO)/swap.stamp
 
 # The top keeps the frozen lane's abstract in its database, so the ECO lane's must have its outline and pins
 LEF_OUTLINE_PINS := /^ *SIZE /; /^ *PIN /{ pins = 1 } /^ *OBS/ || /^END vlsu_lane/{ pins = 0 } pins
-$(TOP_ECO)/final.stamp: flow/vlsu/kit_eco.tcl eco/kit.tcl eco/setup_endpoints.txt eco/hold_spare_endpoints.txt \
+$(TOP_ECO)/final.stamp: flow/vlsu/kit_eco.tcl eco/kit.tcl \
     flow/lib/eco.tcl $(PNR_SETTINGS) $(PNR_ROUTED_REPAIR) $(TOP_ECO)/swap.odb $(LANE_ECO)/views/vlsu_lane.lef FORCE
 	$(stamp)
 $(TOP_ECO)/final.odb: $(TOP_ECO)/final.stamp

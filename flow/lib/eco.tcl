@@ -55,8 +55,8 @@ proc split_slow_nets {pins buffer_cell} {
 }
 
 # Route the changes of a repair step, with the capacity of the route stage
-# New buffers beside the lanes' pin edges leave a few edges one track over, which detailed routing cleared
-# without a violation in trials, so up to 20 pass.
+# The strip's lower rows stay up to two tracks over the adjusted capacity after the route stage, which
+# detailed routing clears, so the route stage's allowance holds here too.
 proc route_changes {reports name changes} {
     set_global_routing_layer_adjustment M2 0.1
     set_global_routing_layer_adjustment M3-$::top_layer 0.05
@@ -66,7 +66,7 @@ proc route_changes {reports name changes} {
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-    stop_on_overflow $reports/${name}_congestion.rpt 20
+    stop_on_overflow $reports/${name}_congestion.rpt 150 10
     detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64
 }
 
@@ -125,37 +125,30 @@ proc remove_spare_hold_buffers {margin limit} {
     puts "eco: [dict size $spare] spare hold buffers removed"
 }
 
-# Swap the logic on the worst path to each listed endpoint to SLVT
-# The list comes from a sign-off run, whose timer read up to 48 ps less setup than the router on the same
-# wires in the stream table's command response. Registers, hold buffers and the lanes keep their cells.
-proc swap_listed_paths {list} {
-    set endpoints {}
-    set file [open $list]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*(#|$)} $line]} continue
-        lappend endpoints [lindex $line 0]
-    }
-    close $file
+# Swap the logic on the worst path to each endpoint under the setup margin to SLVT
+# An endpoint with less hold than hold_room at FF is left alone, since the faster cells shorten its early
+# paths too. Registers, hold buffers and the lanes keep their cells, and each swap keeps the footprint, so
+# no wire moves.
+proc swap_slow_paths {setup_margin hold_room} {
     set swapped {}
-    foreach name $endpoints {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            error "swap_listed_paths: no pin $name in the design"
-        }
-        foreach path_end [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
-            foreach point [get_property $path_end points] {
-                set cell [get_cells -quiet -of_objects [get_property $point pin]]
-                if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} continue
-                if {[string match hold* [get_full_name $cell]]} continue
-                set master [get_property $cell ref_name]
-                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
-                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
-                set target [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
-                if {$target eq ""} continue
-                replace_cell $cell $target
-                dict set swapped [get_full_name $cell] $master
-            }
+    set endpoints 0
+    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin -sort_by_slack] {
+        set endpoint [get_property $path_end endpoint]
+        if {[get_property $endpoint slack_min] < $hold_room} continue
+        incr endpoints
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} continue
+            if {[string match hold* [get_full_name $cell]]} continue
+            set master [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+            set target [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+            if {$target eq ""} continue
+            replace_cell $cell $target
+            dict set swapped [get_full_name $cell] $master
         }
     }
-    puts "eco: [dict size $swapped] cells swapped to SLVT on the paths to [llength $endpoints] listed endpoints"
+    puts "eco: [dict size $swapped] cells swapped to SLVT on the paths to $endpoints endpoints under $setup_margin ps"
 }

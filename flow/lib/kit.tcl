@@ -59,6 +59,15 @@ proc open_stage {build stage sdc top_layer {libraries {}} {corners SS}} {
     set_kit_rules $top_layer
 }
 
+# Read the constraints again on the parasitics now loaded
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read.
+# Picked on a database without parasitics, it put the top's port paths 6.7 ps off sign-off at SS and 9.4 ps
+# at FF.
+proc read_constraints_again {sdc} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Save a stage as a database and as DEF
 proc save_stage {build stage} {
     write_db $build/$stage.odb
@@ -89,23 +98,25 @@ proc check_constraints {report {bounded {}}} {
 
 # Stop when a global route left gcell edges over their capacity
 # The router accepts a few edges over the adjusted capacity where real tracks are free, so its congestion
-# report is read instead, which it writes only when some edge is over. A stage may let a few edges pass
-# that are one track over, and detailed routing then has to clear them.
-proc stop_on_overflow {report {allowed 0}} {
+# report is read instead, which it writes only when some edge is over. A stage may let some edges pass that
+# are one track over, and a few that are two over, which detailed routing then has to clear.
+proc stop_on_overflow {report {allowed 0} {deep_allowed 0}} {
     set markers 0
     set deep 0
+    set over 0
     if {[file exists $report]} {
         set file [open $report]
         foreach line [split [read $file] "\n"] {
             if {[regexp {^violation type:} $line]} { incr markers }
-            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity + 1} {
-                incr deep
+            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+                if {$usage > $capacity + 2} { incr over }
+                if {$usage > $capacity + 1} { incr deep }
             }
         }
         close $file
     }
     puts "global route: $markers gcell edges over capacity, $deep of them by more than one track"
-    if {$markers > $allowed || $deep > 0} {
+    if {$markers > $allowed || $deep > $deep_allowed || $over > 0} {
         error "global route overflows on $markers gcell edges (see $report)"
     }
 }
