@@ -35,7 +35,7 @@ help:
 	@echo "make scan-top        scan shift through the routed top's 70 chains; make scan-lane for the lane"
 	@echo "make flat-timing     flat timing of the routed top with its eight lanes, SS and FF, both modes"
 	@echo "make lane-eco        the lane's kit ECO on the frozen lane; make top-eco the top's, on the ECO lane"
-	@echo "make handoff         the ECO design's views for the chip and their manifest, in build/handoff"
+	@echo "make handoff         the frozen and ECO designs for the chip under one manifest, in build/handoff"
 	@echo "make signoff         every level to GDS, ECOs included, its whole sign-off run and the project's own checks"
 	@echo "                     (outside CI); make signoff-tally judges the list of its steps again"
 

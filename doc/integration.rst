@@ -46,53 +46,124 @@ Views
        session a corner, from a copy of the ``func`` constraints without
        the input drivers; see below
 
-Hand-off views of the ECO design
---------------------------------
+The hand-off
+------------
 
-``make handoff`` writes the views of the ECO design to ``build/handoff``.
-It copies them from the ECO builds and the ECO sign-off runs, and fails
-when a source is missing.
+``make handoff`` writes the hand-off to ``build/handoff``. It holds one
+folder for each design, ``frozen`` and ``eco``, and one manifest,
+``manifest.tsv``, that lists the files of both. Each folder holds the same
+views for both levels, ``vlsu`` and ``vlsu_lane``. The target first brings
+the frozen levels, the top's views and the ECO levels up to date. The
+flow's stamps rebuild only a stage whose inputs have changed, so nothing is
+rebuilt after a finished build. The files are then copied from the builds
+and from the whole sign-off run of each level. The target fails when a
+file or a sign-off report is missing, or when a report is not that of a
+whole run, and it checks every file against the manifest after writing.
+
+The hand-off is built, never committed. Build it from a checkout of the
+release, after ``make signoff`` or after the four whole sign-off runs,
+because ``make handoff`` does not start them.
+
+Which design to integrate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Integrate the ECO design in ``eco``. It is built on the updated kit, so it
+holds none of the banned cells and is timed with the higher wire
+capacitance of M1 to M4, and both of its levels passed the release runs of
+the sign-off command. The frozen design in ``frozen`` was signed off on the
+kit before the update, and its timing models and parasitics rest on the
+old wire capacitance. It is carried so that you can compare the two
+designs and fall back to the frozen one. Both designs have the same
+outline, pins and macro placements, so either fits the same place in your
+floorplan.
+
+Files of each design
+~~~~~~~~~~~~~~~~~~~~
+
+In the table, ``NAME`` stands for ``vlsu`` and for ``vlsu_lane``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``vlsu.gds``
-     - The ECO top's layout with the kit's cells and the ECO lane's layout
-       in each lane. The SRAM cells are empty, because the kit's SRAM
+   * - ``NAME.odb``, ``NAME.def``
+     - The routed database and its DEF. The top's database holds the
+       lane as an abstract. The ECO top's holds the frozen lane's, which
+       has the outline and pins of the ECO lane's.
+   * - ``NAME.gds``
+     - The layout with the kit's cells. The top's GDS holds the lane's
+       GDS in each lane. The SRAM cells are empty, because the kit's SRAM
        models have no layout.
-   * - ``vlsu.lef``
-     - The abstract of the ECO top. Its outline and pins are those of the
-       frozen top.
-   * - ``vlsu_slow.lib``, ``vlsu_typical.lib``, ``vlsu_fast.lib``
-     - Timing models at SS, TT and FF on the updated kit and the ECO lane's
-       views, one session a corner and without the input drivers, as for
-       the frozen top.
-   * - ``vlsu.v``
-     - The gate netlist of both levels, module ``vlsu_lane`` first and then
-       ``vlsu``. The SRAMs are instances of the kit's SRAM masters.
-   * - ``vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef`` and the same
-       for ``vlsu_lane``
-     - Parasitics of each level at each corner, from the ECO sign-off run
-       of that level. Where that run has none, the file holds the flow's
-       single extraction with the updated rules, and the manifest says so.
-       Read a lane's file for each of ``u_lane0`` to ``u_lane7``. The kit
-       has one set of extraction rules, so the three corners' files hold
-       the same extraction.
-   * - ``vlsu.func.sdc``, ``vlsu.shift.sdc``
-     - The constraints of each mode as read on the routed ECO top, written
-       out with the port delays as plain figures. In ``func`` the scan
-       enable is left free, as in the timing models.
-   * - ``manifest.tsv``
-     - Every file above with its size in bytes, its SHA-256 and the run
-       that made it, and for the GDS and the netlists the sign-off run that
-       judged that very file. ``make handoff`` checks each entry after
-       writing, and fails when a file is missing or differs.
+   * - ``NAME.v``
+     - The gate netlist of the level. The top's netlist holds module
+       ``vlsu`` alone, so read ``vlsu_lane.v`` with it. The SRAMs are
+       instances of the kit's SRAM masters.
+   * - ``NAME.lef``
+     - The abstract. The ECO's abstracts have the frozen outline and pins.
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing models at SS, TT and FF, one session a corner and without
+       the input drivers. The ECO's models are on the updated kit, and the
+       ECO top's are built on the ECO lane's.
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - Parasitics at each corner from the level's sign-off run. Where that
+       run has none, the file holds the flow's single extraction, and the
+       manifest says so. Read a lane's file for each of ``u_lane0`` to
+       ``u_lane7``. The kit has one set of extraction rules, so the three
+       corners' files hold the same extraction.
+   * - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
+     - The committed constraints of each mode that the level's sign-off
+       run reads, with ``constraints/NAME.common.sdc``, which both source.
+       Both folders hold the same files, because the ECO keeps the targets
+       of the frozen design.
+   * - ``signoff/NAME/report.json``
+     - The report of the level's whole sign-off run, with its verdict, its
+       figures and every check with its items.
 
-None of these files is kept in the repository. The manifest names the
-verdict of each ECO sign-off run, so you can see whether the views come
-from a signed-off design.
+Read the constraints from the design folder, because they source the
+common file by its path under ``constraints``. They also source a helper
+of the sign-off command that sets the port budgets from the registers'
+mean clock arrival, so they need that command. The ``eco`` folder also
+holds ``constraints/routed/vlsu.func.sdc`` and
+``constraints/routed/vlsu.shift.sdc``. These are the ECO top's constraints
+as read on the routed top and written out with the port delays as plain
+figures, for tools without the helper. In ``func`` they leave the scan
+enable free, as the timing models do.
+
+The manifest
+~~~~~~~~~~~~
+
+The manifest has a row for each file of both folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``file``
+     - The path under ``build/handoff``, such as ``eco/vlsu.gds``
+   * - ``bytes``
+     - The size in bytes
+   * - ``sha256``
+     - The SHA-256 of the file
+   * - ``made by``
+     - The make target and the run that made the file, with its log and
+       the time that the log was written
+
+A sign-off report's row also gives the verdict line of its run and says
+whether it was a release run. A constraint file's row gives the commit
+that it comes from. Where a sign-off run of the same design read a file
+exactly as it was handed off, the row names that run. A DEF or GDS
+without that mark was built after its run, and the run's verdict does not
+cover it. ``make handoff`` prints this for the DEF and GDS of each level.
+
+To check a copy of the hand-off, run
+``python3 flow/handoff.py --verify PATH/manifest.tsv``. The check fails
+when a file is missing or differs from its size or SHA-256, when a file
+that the hand-off must hold has no row, and when a file in the folders is
+not in the manifest. ``make handoff-fault`` sees it refuse three damaged
+copies of the hand-off. One lacks a file, one lacks a file and its row,
+and one has a changed sign-off report.
 
 The top-level views
 -------------------

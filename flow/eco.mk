@@ -247,21 +247,49 @@ eco-xcheck:
 	@echo '{"files": ["rtl/vlsu_pkg.sv", "$(ECO_XCHECK)/cells.v", "$(LANE_ECO)/final.v", "$(TOP_ECO)/final.v"]}' > $(ECO_XCHECK)/design.json
 	@$(MAKE) --no-print-directory xcheck SIM_DESIGN=$(ECO_XCHECK)/design.json XCHECK_BUILD=$(ECO_XCHECK)/run SIM_TIMEOUT_S=1200
 
-# Hand-off views of the ECO design, with a manifest of their sizes, hashes and the runs that made them
-.PHONY: handoff handoff-fault
-handoff: top-eco
-	python3 flow/handoff.py --out build/handoff --top-eco $(TOP_ECO) --lane-eco $(LANE_ECO) \
-	    --top-signoff $(ECO_SIGNOFF_TOP) --lane-signoff $(ECO_SIGNOFF_LANE)
+# Hand-off of the frozen and ECO designs, a folder each, with one manifest of sizes, hashes and the runs
+# that made each file
+# Each level is brought up to date through its stamps. The ECO reads the frozen databases by their full
+# paths, which make does not tie to their rules, so .WAIT holds the ECO back until the frozen levels are done.
+# The whole sign-off runs are read as they stand and never started from here, so the hand-off fails until all
+# four have a report.
+HANDOFF := build/handoff
+HANDOFF_FAULT := build/handoff-fault
+FROZEN_SIGNOFF_TOP := build/signoff/vlsu
+FROZEN_SIGNOFF_LANE := build/signoff/vlsu_lane
 
-# Link a copy of the hand-off without its abstract and see the manifest check refuse it
+.PHONY: handoff handoff-fault
+handoff: lane-finish lane-views top-finish top-views .WAIT lane-eco top-eco
+	python3 flow/handoff.py --out $(HANDOFF) --lane-frozen $(LANE) --top-frozen $(TOP) \
+	    --lane-eco $(LANE_ECO) --top-eco $(TOP_ECO) \
+	    --lane-frozen-signoff $(FROZEN_SIGNOFF_LANE) --top-frozen-signoff $(FROZEN_SIGNOFF_TOP) \
+	    --lane-eco-signoff $(ECO_SIGNOFF_LANE) --top-eco-signoff $(ECO_SIGNOFF_TOP) --signoff-config $(SIGNOFF_CONFIG)
+
+# Check the hand-off, then damage three linked copies of it and see the manifest check refuse each
+# One copy lacks the ECO top's abstract, one lacks the frozen lane's GDS and its manifest row, and in one
+# the frozen top's sign-off report has its first character changed.
 handoff-fault:
-	@test -s build/handoff/manifest.tsv || { echo "handoff-fault: FAIL no build/handoff/manifest.tsv"; exit 1; }
-	@rm -rf $(ECO_FAULT)/handoff && mkdir -p $(ECO_FAULT)/handoff
-	@cp build/handoff/manifest.tsv $(ECO_FAULT)/handoff/
-	@for file in build/handoff/*; do \
-	    [ $$(basename $$file) = vlsu.lef ] || [ $$(basename $$file) = manifest.tsv ] || ln -s $(abspath .)/$$file $(ECO_FAULT)/handoff/; \
+	@test -s $(HANDOFF)/manifest.tsv || { echo "handoff-fault: FAIL no $(HANDOFF)/manifest.tsv"; exit 1; }
+	@python3 flow/handoff.py --verify $(HANDOFF)/manifest.tsv > $(HANDOFF_FAULT).log || \
+	    { cat $(HANDOFF_FAULT).log; echo "handoff-fault: FAIL the hand-off itself does not pass"; exit 1; }
+	@echo "handoff-fault: the undamaged hand-off passes"
+	@rm -rf $(HANDOFF_FAULT)
+	@for damage in missing unlisted changed; do \
+	    mkdir -p $(HANDOFF_FAULT); \
+	    cp -rs $(abspath $(HANDOFF)) $(HANDOFF_FAULT)/$$damage; \
+	    rm $(HANDOFF_FAULT)/$$damage/manifest.tsv; \
+	    cp $(HANDOFF)/manifest.tsv $(HANDOFF_FAULT)/$$damage/manifest.tsv; \
 	done
-	@if python3 flow/handoff.py --verify $(ECO_FAULT)/handoff/manifest.tsv > $(ECO_FAULT)/handoff.log; then \
-	    echo "handoff-fault: FAIL the check passed a hand-off without its abstract"; exit 1; fi
-	@grep -h "FAIL" $(ECO_FAULT)/handoff.log
-	@echo "handoff-fault: the check refused the hand-off without its abstract"
+	@rm $(HANDOFF_FAULT)/missing/eco/vlsu.lef
+	@rm $(HANDOFF_FAULT)/unlisted/frozen/vlsu_lane.gds
+	@awk -F'\t' '$$1 != "frozen/vlsu_lane.gds"' $(HANDOFF)/manifest.tsv > $(HANDOFF_FAULT)/unlisted/manifest.tsv
+	@rm $(HANDOFF_FAULT)/changed/frozen/signoff/vlsu/report.json
+	@sed '1s/^{/[/' $(HANDOFF)/frozen/signoff/vlsu/report.json > $(HANDOFF_FAULT)/changed/frozen/signoff/vlsu/report.json
+	@if cmp -s $(HANDOFF)/frozen/signoff/vlsu/report.json $(HANDOFF_FAULT)/changed/frozen/signoff/vlsu/report.json; then \
+	    echo "handoff-fault: FAIL the changed copy is undamaged"; exit 1; fi
+	@for damage in missing unlisted changed; do \
+	    if python3 flow/handoff.py --verify $(HANDOFF_FAULT)/$$damage/manifest.tsv > $(HANDOFF_FAULT)/$$damage.log; then \
+	        echo "handoff-fault: FAIL the check passed the $$damage copy"; exit 1; fi; \
+	    grep -h "FAIL" $(HANDOFF_FAULT)/$$damage.log; \
+	    echo "handoff-fault: the check refused the $$damage copy"; \
+	done

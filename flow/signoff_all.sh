@@ -141,7 +141,7 @@ after lane-eco-signoff top-eco -- top-eco-signoff top-eco-signoff SIGNOFF_FLAGS=
 after lane-eco-signoff top-eco-signoff -- eco-flat-timing eco-flat-timing
 after eco-flat-timing -- eco-flat-timing-fault eco-flat-timing-fault
 after lane-eco-signoff top-eco-signoff -- eco-size-check eco-size-check
-after lane-eco-signoff top-eco-signoff -- handoff handoff
+after lane-signoff top-signoff lane-eco-signoff top-eco-signoff -- handoff handoff
 after handoff -- handoff-fault handoff-fault
 wait "$builds" "$frozen_checks"
 
