@@ -43,7 +43,12 @@ set_input_delay {*}$at_clk -min 0 $release_inputs
 # The lanes sit on the south edge, so the top adds only its port buffer and a few microns (20 ps) to the
 # specification's 390 ps.
 set_input_delay {*}$at_clk -max 410 $chaining_inputs
-set_input_delay {*}$at_clk -min 0 $chaining_inputs
+
+# Chaining inputs may arrive 20 ps before the mean clock
+# Routed, the top's port buffer and wire bring them to the lane pins up to 7 ps short of the hold that the
+# lane asks at FF, and the top's own timing reads hold there up to 8 ps better than sign-off. The lane pads
+# its short branches for the rest, so that the top needs no hold buffer in front of a pin's whole fanout.
+set_input_delay {*}$at_clk -min -20 $chaining_inputs
 set_output_delay {*}$at_clk -max 410 $chaining_outputs
 set_output_delay {*}$at_clk -min 0 $chaining_outputs
 

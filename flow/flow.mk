@@ -27,7 +27,7 @@ KIT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ
 
 LANE_RTL := rtl/vlsu_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/lane/*.sv))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
-FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/hold.tcl
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views lane-equiv lane-check
 .PHONY: lane-early lane-signoff
@@ -176,7 +176,7 @@ $(TOP)/cts.stamp: flow/vlsu/cts.tcl $(TOP_COMMON) $(TOP)/place.odb FORCE
 	$(stamp)
 $(TOP)/route.stamp: flow/vlsu/route.tcl $(TOP_COMMON) $(TOP)/cts.odb FORCE
 	$(stamp)
-$(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl flow/vlsu/setup_endpoints.txt $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
+$(TOP)/eco.stamp: flow/vlsu/eco.tcl flow/lib/eco.tcl $(TOP_COMMON) $(PNR_ROUTED_REPAIR) $(TOP)/route.odb FORCE
 	$(stamp)
 $(TOP)/final.stamp: flow/vlsu/finish.tcl $(TOP_COMMON) $(TOP)/eco.odb FORCE
 	$(stamp)

@@ -40,7 +40,7 @@ sdc = ["constraints/vlsu_lane.shift.sdc"]
 [[timing.port]]
 name = "chn_*"
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [-0.02, 0.41]
 output_ns = [0.0, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

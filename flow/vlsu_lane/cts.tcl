@@ -29,6 +29,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
+
+# Pad the chaining inputs' short branches at their endpoints, then repair the rest of hold
+pad_input_endpoints [get_ports {chn_ld_ready* chn_st_valid chn_st_data* chn_st_stream* chn_st_last}] 20 20 BUFx2_ASAP7_75t_R
 repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement

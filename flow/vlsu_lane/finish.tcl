@@ -22,5 +22,6 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_constraints_again $sdc
 report_stage_timing $reports finish
 report_cell_usage > $reports/finish_cells.txt

@@ -26,6 +26,7 @@ puts "eco: [llength $found] banned cells in the Liberty read, set dont-use"
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/swap.spef
 read_spef $build/swap.spef
+read_constraints_again $sdc
 report_stage_timing $reports kit_before
 puts "eco: before repair, [string trim [exec cat $reports/kit_before_wns.txt]]"
 
@@ -36,6 +37,7 @@ remove_fillers
 route_changes $reports kit_eco {
     repair_design
     repair_timing -setup -setup_margin 10
+    pad_input_endpoints [get_ports {chn_ld_ready* chn_st_valid chn_st_data* chn_st_stream* chn_st_last}] 10 20 BUFx2_ASAP7_75t_R
     repair_timing -hold -hold_margin 10
     hold_unchanged $build/frozen_cells.tsv
 }
@@ -56,6 +58,7 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_constraints_again $sdc
 report_stage_timing $reports kit_eco
 report_cell_usage > $reports/kit_eco_cells.txt
 puts "eco: after repair, [string trim [exec cat $reports/kit_eco_wns.txt]]"

@@ -8,3 +8,4 @@ set top_layer M6
 source flow/lib/kit.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/hold.tcl
