@@ -72,3 +72,36 @@ proc copy_clock_gates {max_count max_span_um} {
     }
     puts "clock gates: $copies copies made"
 }
+
+# Delay the clock pins of the lanes that the tree reaches early, to within the tolerance of the latest one
+# Each early lane gets buffers in front of its clock pin, one at a time. A buffer that leaves the lane further
+# from the latest lane's arrival at the slow corner than it was is taken out again.
+proc align_lane_clocks {pins tolerance cell} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set arrivals {}
+    foreach pin $pins {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set added 0
+    dict for {name arrival} $arrivals {
+        for {set count 0} {$count < 6 && $target - $arrival > $tolerance} {incr count} {
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] \
+                [expr {double($y) / $dbu}]] -buffer_name lane_clock_delay -net_name lane_clock_delay]
+            [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+            estimate_parasitics -placement
+            set later [get_property [get_pins $name] arrival_max_rise]
+            if {abs($later - $target) >= abs($arrival - $target)} {
+                remove_buffers [get_full_name $buffer]
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $later
+            incr added
+        }
+        puts [format "clock: %s arrives at %.1f ps, the latest lane at %.1f ps" $name $arrival $target]
+    }
+    puts "clock: $added buffers in front of early lanes' clock pins"
+}

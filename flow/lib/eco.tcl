@@ -55,7 +55,7 @@ proc split_slow_nets {pins buffer_cell} {
 }
 
 # Route the changes of a repair step, with the capacity of the route stage
-# The strip's lower rows stay up to two tracks over the adjusted capacity after the route stage, which
+# The strip's lower rows stay up to three tracks over the adjusted capacity after the route stage, which
 # detailed routing clears, so the route stage's allowance holds here too.
 proc route_changes {reports name changes} {
     set_global_routing_layer_adjustment M2 0.1

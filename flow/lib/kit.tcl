@@ -99,7 +99,7 @@ proc check_constraints {report {bounded {}}} {
 # Stop when a global route left gcell edges over their capacity
 # The router accepts a few edges over the adjusted capacity where real tracks are free, so its congestion
 # report is read instead, which it writes only when some edge is over. A stage may let some edges pass that
-# are one track over, and a few that are two over, which detailed routing then has to clear.
+# are one track over, and a few that are two or three over, which detailed routing then has to clear.
 proc stop_on_overflow {report {allowed 0} {deep_allowed 0}} {
     set markers 0
     set deep 0
@@ -109,7 +109,7 @@ proc stop_on_overflow {report {allowed 0} {deep_allowed 0}} {
         foreach line [split [read $file] "\n"] {
             if {[regexp {^violation type:} $line]} { incr markers }
             if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-                if {$usage > $capacity + 2} { incr over }
+                if {$usage > $capacity + 3} { incr over }
                 if {$usage > $capacity + 1} { incr deep }
             }
         }

@@ -27,6 +27,14 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -max_skew 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Bring every lane's clock to the latest lane's arrival, within 4 ps
+# The chaining inputs' setup at a lane grows with its clock arrival and their hold shrinks. The tree reached
+# the lanes 304 to 338 ps after the root at SS in T23, and the early lanes missed setup on chn_ld_ready by up
+# to 1.9 ps while they kept 35 ps and more of hold at FF. The lanes' outputs had 63 ps of setup to give.
+align_lane_clocks [get_pins u_lane*/clk] 4.0 BUFx2_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew > $reports/cts_tree_skew.txt
 report_clock_latency > $reports/cts_latency.txt
 

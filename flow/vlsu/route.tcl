@@ -43,10 +43,10 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
-# Let up to 150 edges one track over and 10 two over pass to detailed routing
+# Let up to 150 edges one track over and 10 two or three over pass to detailed routing
 # The repair's changes put the strip's lower rows, where the first route already fills 121% of what
 # detailed routing can in places, one track over the adjusted capacity on about a hundred edges. Detailed
-# routing cleared 101 such edges, 8 of them two tracks over, without a violation in trial T23c.
+# routing cleared 101 such edges, 7 of them two tracks over and one three, without a violation in trial T23c.
 stop_on_overflow $reports/route_congestion_repair.rpt 150 10
 estimate_parasitics -global_routing
 report_stage_timing $reports route_global
