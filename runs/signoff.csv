@@ -20,19 +20,19 @@ vlsu_eco,bench_load_latency_cycles,8
 vlsu_eco,bench_read_line_pct,100
 vlsu_eco,bench_release_latency_cycles,1
 vlsu_eco,bench_write_line_pct,100
-vlsu_eco,cell_area_um2,12327.4
+vlsu_eco,cell_area_um2,12306.5
 vlsu_eco,core_area_um2,141512
 vlsu_eco,die_area_um2,145911
 vlsu_eco,excepted_endpoints,1720
 vlsu_eco,exceptions,13
-vlsu_eco,hold_slack_ns,0.003292
+vlsu_eco,hold_slack_ns,0.009577
 vlsu_eco,max_delays_ns,13.193
 vlsu_eco,period_ns,1.111
-vlsu_eco,power_mw,293.901
-vlsu_eco,setup_slack_ns,0.006399
+vlsu_eco,power_mw,293.656
+vlsu_eco,setup_slack_ns,0.014292
 vlsu_eco,synth_cells,53365
 vlsu_eco,timed_endpoints,63286
-vlsu_eco,wire_length_um,1.95676e+06
+vlsu_eco,wire_length_um,1.94899e+06
 vlsu_lane,bench_load_latency_cycles,8
 vlsu_lane,bench_read_line_pct,100
 vlsu_lane,bench_release_latency_cycles,1
@@ -54,16 +54,16 @@ vlsu_lane_eco,bench_load_latency_cycles,8
 vlsu_lane_eco,bench_read_line_pct,100
 vlsu_lane_eco,bench_release_latency_cycles,1
 vlsu_lane_eco,bench_write_line_pct,100
-vlsu_lane_eco,cell_area_um2,3049.54
+vlsu_lane_eco,cell_area_um2,3073.23
 vlsu_lane_eco,core_area_um2,8112.95
 vlsu_lane_eco,die_area_um2,8909.84
 vlsu_lane_eco,excepted_endpoints,732
 vlsu_lane_eco,exceptions,6
-vlsu_lane_eco,hold_slack_ns,0.015398
+vlsu_lane_eco,hold_slack_ns,0.018366
 vlsu_lane_eco,max_delays_ns,4.61
 vlsu_lane_eco,period_ns,1.111
-vlsu_lane_eco,power_mw,30.3243
-vlsu_lane_eco,setup_slack_ns,0.030374
+vlsu_lane_eco,power_mw,30.3942
+vlsu_lane_eco,setup_slack_ns,0.030371
 vlsu_lane_eco,synth_cells,16689
 vlsu_lane_eco,timed_endpoints,14790
-vlsu_lane_eco,wire_length_um,158753
+vlsu_lane_eco,wire_length_um,158818
