@@ -7,10 +7,36 @@ the core's L2 slice, on its north edge, and the eight arithmetic lanes,
 along its south edge. Every port is described in the interface
 specification, and the floorplan, clocking and budgets in the design plan.
 
-You receive the kit-update ECO of the frozen design. Both of its levels
-give SIGNOFF PASS in whole and release runs of the sign-off command, and
-what is still open stands in the README. Both levels are routed to GDS,
+You receive the frozen design and its kit-update ECO, and you integrate
+the ECO (see The hand-off). Both levels of both designs give SIGNOFF PASS
+in whole and release runs of the sign-off command, and what is still open
+stands in the README. Both levels are routed to GDS,
 and the views below are built from the routed databases.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 keeps the block's outline, its pins with their positions and
+order, and every port's behaviour, so it drops into the place of
+release 1.0. The layout inside is new, with more timing margin, and you
+receive both the frozen design and its ECO.
+
+- The top's timing models change at the ports whose paths the repair
+  moved. At SS the chaining inputs' setup arcs are up to 22 ps shorter on
+  ``chn_ld_ready`` and 16 ps longer on ``chn_st_stream``, and the memory
+  inputs' arcs are shorter by far (``mem_rd_rsp_data`` from +15 to
+  -123 ps, ``mem_wr_rsp_tag`` from -11 to -142 ps). At FF the hold arcs of
+  the chaining and memory inputs are 3 to 23 ps shorter. Time your own
+  paths against the 1.1 models.
+- The lane's views ask about 20 ps less hold at FF on the chaining inputs,
+  because the lane now takes them up to 20 ps before its mean clock and
+  pads their short branches itself. Their setup at SS is up to 7.5 ps
+  longer on ``chn_ld_ready`` and 25.6 ps on ``chn_st_stream``. You need the
+  lane's views only to time the block flat.
+- Each lane's clock pin is reached within a few picoseconds of the other
+  lanes' at SS, and the top holds about a fifth fewer hold buffers (6,309 against 8,111).
+- The power at TT with the ``func`` workload is given under Power and IR
+  drop, beside release 1.0's.
 
 Views
 -----
@@ -250,15 +276,11 @@ ECO lane's abstract has the frozen outline and pins.
 
 Neither frozen level contains a banned cell, so the swap leaves both
 netlists as they are. The changes come from the higher wire capacitance.
-At the top, sign-off reads long register paths up to 30 ps slower than
-the router does on the same wires, so the top's ECO swaps to SLVT the
-logic on the worst path to each endpoint that the frozen top's sign-off
-run passed by less than 20 ps at SS, keeping each cell's footprint. The
-updated lane's slow view asks up to 7 ps more setup at its chaining pins,
-and the chaining inputs into ``u_lane4`` then missed setup at SS in a first
-ECO. Their hold buffers are taken out where the first ECO's sign-off run
-shows the hold at FF to spare them (four buffers). Both lists of endpoints
-are kept in ``eco/``.
+The top's ECO works from its own extraction, as the frozen top's repair
+stage does. It takes out the hold buffers that paths under 25 ps of setup
+can spare, keeping 8 ps of hold, swaps to SLVT the logic on the paths
+under 25 ps of setup that have 12 ps of hold to give, keeping each cell's
+footprint, and then repairs setup and hold aiming at 20 ps and 8 ps.
 
 .. list-table:: Cells changed by the ECO (``make lane-eco``, ``make top-eco``)
    :header-rows: 1
@@ -270,24 +292,24 @@ are kept in ``eco/``.
      - Moved
      - What changed
    * - ``vlsu_lane``
-     - 82
+     - 114
      - 0
-     - 27
+     - 30
      - 0
      - hold buffers added, cells resized by the repair
    * - ``vlsu``
-     - 31
-     - 4
-     - 210
+     - 34
+     - 2
+     - 166
      - 0
      - buffers added on the nets from lane pins that came within 10% of
-       the slew limit, cells swapped to SLVT, hold buffers taken out on
-       the chaining inputs into ``u_lane4``
+       the slew limit, cells swapped to SLVT, two spare hold buffers taken
+       out on the chaining inputs
 
 Fill and tap cells are not counted. The lanes stay where they were, and
 the ECO's sign-off configuration holds the top to the frozen ports, pins
 and their order, the outline and the placement of the frozen cells, with
-the four removed hold buffers listed as exceptions.
+the removed hold buffers listed as exceptions.
 
 Connecting the memory side
 --------------------------

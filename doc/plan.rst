@@ -331,7 +331,14 @@ The top builds one tree for ``clk`` from the west edge along the strip. It
 feeds each lane's ``clk`` pin at the middle of the lane's north edge and
 the top's own registers. Each lane's tree is balanced inside the lane, and
 the top balances the lanes' pins against its own registers with the
-latency that the lane views give. The ``hclk`` tree stays at the west end.
+latency that the lane views give. After the tree is built, each lane that
+it reaches earlier than the latest lane gets one buffer or more in front of
+its ``clk`` pin, until it is within 4 ps of that lane at SS. The chaining
+inputs' window lies between the top's port budget and the lane's setup at
+its pin, so a lane whose clock comes early loses setup on them while it has
+hold to spare. The lanes' outputs into the top's registers have more than
+60 ps of setup, so a later lane clock costs nothing there. The ``hclk``
+tree stays at the west end.
 Flat timing across the hierarchy is checked by a script of the project's
 own.
 
@@ -425,6 +432,63 @@ path uses them.
 
 In ``shift`` every lane port gets 3.7 ns in and out. Every budget uses a
 BUFx4 driver.
+
+Hold budgets. Every lane input is timed for hold against the lane's mean
+clock arrival at 0 ps, except the chaining inputs, which may arrive 20 ps
+before it. They come from the unit's south edge through the top's port
+buffer and a few microns of wire. On the routed top of release 1.0, with
+its hold buffers taken out of the count, the router read their hold at the
+lane pins at FF as low as -7.1 ps (``chn_st_data`` into ``u_lane7``),
+-1.0 ps (``chn_ld_ready``), +0.3 ps (``chn_st_last``) and +4.4 ps
+(``chn_st_stream``), and the router reads hold at the lane pins up to
+7.2 ps better than sign-off (see Repair margins). The 20 ps cover these
+7.1 + 7.2 ps and leave 5.7 ps for the spread of the lanes' clock arrivals.
+The lane pads the short branches of these inputs at their own endpoints,
+so that the top needs no hold buffer in front of a pin's whole fanout,
+where it would also delay the long branch. Every other class of lane
+input had at least 40 ps of hold at FF without hold buffers (``scan_in``
++40.5 ps, the line inputs +66 ps, the wakeup and allocation inputs
++97 ps and more), so they keep 0 ps.
+
+Repair margins. The router and sign-off time the same routed top with the
+same constraints, but three things made them differ. The router's forecast
+of sign-off, which the repair stage had turned on, puts a factor of 0.94
+on late data for libraries under 1.2 V, and read the top's paths at SS
+6% faster than sign-off's tables, 23 to 44 ps on the worst endpoints. The
+constraints pick the port budgets' reference register when they are read,
+and read on a database without parasitics they picked one whose arrival
+moved the port and lane pin paths by 6.7 ps at SS and 9.4 ps at FF. Both
+are removed in the flow: the forecast is off in every stage, and the
+routed stages read the constraints again once the wires are extracted.
+The third is the extraction. The router's own extraction gives 12% more
+wire capacitance than the open extractor that sign-off runs with the same
+rules, so the router reads setup at SS 0 to 31 ps worse than sign-off
+(5.5 ps on average over sign-off's 200 worst endpoints) and hold at FF at
+the lane pins up to 7.2 ps better. With sign-off's own parasitics, the
+router's timing equals sign-off's within 0.3 ps at the ports and lane pins
+(run record "Router and sign-off timing").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair target
+     - Margin
+     - Reason
+   * - Setup, routed repair of the top and the ECO
+     - 20 ps
+     - the 20 ps aimed at sign-off, since the router reads setup no better
+       than sign-off
+   * - Setup, SLVT swap on the routed top
+     - paths under 25 ps with 12 ps of hold
+     - 5 ps over the aim, and hold room for the faster cells
+   * - Hold, routed repair and spare hold buffers
+     - 8 ps
+     - the router reads hold at the lane pins up to 7.2 ps better than
+       sign-off
+   * - Hold inside the lane
+     - 20 ps
+     - flat timing across the top reads hold inside a lane some
+       picoseconds worse than the lane alone
 
 Size
 ----
