@@ -32,6 +32,8 @@ NUMBERED = re.compile(r"^([a-z_]+?)\d+$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkinv|clkload)_")
 INSERTED = {
     "hold": "hold",
+    "pad": "hold",
+    "lane_clock_delay": "clock_tree",
     "input": "port_buffers",
     "output": "port_buffers",
     "rebuffer": "repeaters",
