@@ -3,19 +3,19 @@ vlsu,bench_load_latency_cycles,8
 vlsu,bench_read_line_pct,100
 vlsu,bench_release_latency_cycles,1
 vlsu,bench_write_line_pct,100
-vlsu,cell_area_um2,12323.1
+vlsu,cell_area_um2,12301.7
 vlsu,core_area_um2,141512
 vlsu,die_area_um2,145911
 vlsu,excepted_endpoints,1720
 vlsu,exceptions,13
-vlsu,hold_slack_ns,0.003738
+vlsu,hold_slack_ns,0.007283
 vlsu,max_delays_ns,13.193
 vlsu,period_ns,1.111
-vlsu,power_mw,291.624
-vlsu,setup_slack_ns,0.000612
+vlsu,power_mw,291.26
+vlsu,setup_slack_ns,0.021151
 vlsu,synth_cells,53365
 vlsu,timed_endpoints,63286
-vlsu,wire_length_um,1.95743e+06
+vlsu,wire_length_um,1.9495e+06
 vlsu_eco,bench_load_latency_cycles,8
 vlsu_eco,bench_read_line_pct,100
 vlsu_eco,bench_release_latency_cycles,1
@@ -37,19 +37,19 @@ vlsu_lane,bench_load_latency_cycles,8
 vlsu_lane,bench_read_line_pct,100
 vlsu_lane,bench_release_latency_cycles,1
 vlsu_lane,bench_write_line_pct,100
-vlsu_lane,cell_area_um2,3042.77
+vlsu_lane,cell_area_um2,3064.05
 vlsu_lane,core_area_um2,8112.95
 vlsu_lane,die_area_um2,8909.84
 vlsu_lane,excepted_endpoints,732
 vlsu_lane,exceptions,6
-vlsu_lane,hold_slack_ns,0.015369
+vlsu_lane,hold_slack_ns,0.011652
 vlsu_lane,max_delays_ns,4.61
 vlsu_lane,period_ns,1.111
-vlsu_lane,power_mw,30.2137
-vlsu_lane,setup_slack_ns,0.031223
+vlsu_lane,power_mw,30.2772
+vlsu_lane,setup_slack_ns,0.032253
 vlsu_lane,synth_cells,16689
 vlsu_lane,timed_endpoints,14790
-vlsu_lane,wire_length_um,158672
+vlsu_lane,wire_length_um,158706
 vlsu_lane_eco,bench_load_latency_cycles,8
 vlsu_lane_eco,bench_read_line_pct,100
 vlsu_lane_eco,bench_release_latency_cycles,1

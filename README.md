@@ -1,6 +1,6 @@
 # waal-vlsu
 
-Version 1.0
+Version 1.1
 
 The chained vector load-store unit of a vector core, on ASAP7 at 900 MHz.
 It sits between one L2 slice and the core's eight arithmetic lanes and moves
@@ -13,87 +13,106 @@ slices (32 SRAM macros in all).
 
 ![Routed top level after the kit-update ECO](runs/pictures/vlsu_eco.png)
 
-The block is handed over as the kit-update ECO of the frozen design.
-`make signoff` ran once as one command from a clean checkout of commit
-da584af (run R3). It built both frozen levels and the ECO of both from an
-empty build folder, all 35 of its steps passed, and it ended with
-`signoff: every step passed (35 of 35)`. The frozen levels gave SIGNOFF
-PASS in their whole runs (lane S8, top S12), both ECO levels gave SIGNOFF
-PASS in release runs (lane ER6, top ER4), and the project's own checks
-passed on both designs. These cover no banned cell, outlines, pins and
+The block is handed over as two designs, the frozen design and its
+kit-update ECO, and the chip integrates the ECO. The figures of 1.1 come
+from run R4, `make signoff` from a clean checkout of commit 56b56a3 with
+an empty build folder. All four of its sign-off runs gave SIGNOFF PASS,
+the frozen levels in whole runs with `--record` (lane S9, top S13) and the
+ECO levels in release runs (lane ER8, top ER6), and 33 of its 35 steps
+passed. The two size checks stopped on two new cell-name prefixes that the
+script did not know, and R4 ended with `signoff: FAIL in size-check(exit
+2) eco-size-check(exit 2)`. Commit 3f3c149 teaches the script the two
+prefixes, and both checks pass on R4's layouts (see Open items). The other
+own checks passed on both designs: no banned cell, outlines, pins and
 macro placements as frozen, scan shift through every chain, the
-four-state reset check, flat timing, the SLVT share and the routed size.
-`make handoff` wrote the hand-off views from the signed-off ECO (see
-[doc/integration.rst](doc/integration.rst)). The sign-off command thus
-signs off both levels of release 1.0 at commit da584af.
+four-state reset check, flat timing and the SLVT share. `make handoff`
+wrote both designs with one manifest (see
+[doc/integration.rst](doc/integration.rst)).
 
-The frozen top passes setup at SS by +0.6 ps, short of the 20 ps that it
-was meant to leave for the kit update, and the ECO top passes by +6.4 ps.
-The specification's limit is met, and the margin stands under Open items.
+Release 1.1 keeps 1.0's RTL, testbench, outlines and pins, and gives the
+block real setup margin: at least 20 ps at SS in the frozen design at both
+levels and flat, and at least 10 ps after the kit update. The router now
+reads timing as sign-off does, so the flow closes on its own figures and
+no script reads a list from a sign-off run (run record "Router and
+sign-off timing"). The lane takes its chaining inputs up to 20 ps before
+its mean clock and pads their short branches itself, and the top brings
+every lane's clock within a few picoseconds of the latest one (run records
+"Hold budget of the lane's chaining inputs" and "Paths under 20 ps of
+setup at SS"). The RTL was frozen at commit 09fc1ad, with one change since
+(commit e0235b8), described under RTL freeze in doc/plan.rst.
 
-The RTL was frozen at commit 09fc1ad; one change since, to the stream
-cursors' next-run logic (commit e0235b8), is described under RTL freeze in
-doc/plan.rst.
+Release 1.0 is commit da584af. To rebuild it, clone that commit and run
+`make signoff` with an empty build folder, as run R3 did in 2 h 9 min.
+Its figures are in the tables below and in the runs/signoff.csv of that
+commit.
 
 ## Targets and results
 
-The figures come from run R3, `make signoff` from a clean checkout of
-commit da584af: the frozen design's from the whole runs lane S8 and top
-S12 (with `--record`), the ECO's from the release runs lane ER6 and top
-ER4, and flat timing from the netlists and extraction of those runs. R3
-gave the same figures as run R1 at commit 7a97686 (lane S6, top S10, lane
-ER3, top ER2): `--record` left runs/signoff.csv unchanged, and the flat
-timing tables differ only in the commit that they name. R1 had rebuilt
-the layouts of the earlier runs (lane S5, top T21, lane E1, top E3) byte
-for byte in DEF, netlists and SPEF (runs/2026-12-22-release.rst).
+The 1.1 figures come from run R4, `make signoff` from a clean checkout of
+commit 56b56a3: the frozen design's from the whole runs lane S9 and top S13
+(with `--record`), the ECO's from the release runs lane ER8 and top ER6,
+and flat timing from the netlists and extraction of those runs. The 1.0
+figures come from run R3 at commit da584af (lane S8, top S12, lane ER6,
+top ER4). Slacks are in ps.
 
-| Target | Limit | Frozen design | ECO design | Runs |
-|---|---|---|---|---|
-| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | 100% and 100% | testbench `workload`; top S12, top ER4 |
-| Load latency, last line to first chained word | at most 11 cycles | 8 cycles | 8 cycles | same |
-| Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | 1 cycle | same |
-| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more | lane +31.2 ps; top +0.6 ps (`chn_ld_ready[29]` into `u_lane7`) | lane +30.4 ps; top +6.4 ps (`chn_ld_ready[30]` into `u_lane7`) | lane S8, top S12; lane ER6, top ER4 |
-| Setup at SS, `shift` | slack 0 or more | lane +41.7 ps; top +317.5 ps | lane +41.0 ps; top +310.9 ps | same |
-| Setup at TT and FF, `func` | slack 0 or more | lane +120.3 and +153.7 ps; top +209.1 and +298.8 ps | lane +119.9 and +153.3 ps; top +207.2 and +297.4 ps | same |
-| Setup at TT and FF, `shift` | slack 0 or more | lane +109.1 and +145.9 ps; top +496.5 and +599.1 ps | lane +108.7 and +145.6 ps; top +491.1 and +594.5 ps | same |
-| Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.0, +26.2, +15.4 ps; top +38.9, +21.2, +3.7 ps | lane +47.7, +29.4, +15.4 ps; top +39.1, +21.7, +3.3 ps | same |
-| Flat timing of the top with its lanes, on the sign-off runs' netlists and extraction | slack 0 or more, registers and ports | SS setup +6.7 ps between registers, +11.8 ps at ports; FF hold +5.5 and +4.0 ps | SS setup +13.3 and +17.9 ps; FF hold +5.8 and +3.4 ps | `make flat-timing` on S12, `make eco-flat-timing` on ER4 (runs/flat-timing.csv, runs/flat-timing-eco.csv) |
-| Static IR drop, supplies at the top's M9 pins | lane 0.6%, top 2.4%, 3% in all per rail | VDD 0.55% + 1.82% = 2.37%; VSS 0.55% + 1.94% = 2.49% | VDD 0.55% + 1.83% = 2.38%; VSS 0.55% + 1.95% = 2.50% | lane S8, top S12; lane ER6, top ER4 (table below) |
-| DRC and LVS | no class beyond a stock block's | pass; the top's 184,015 markers lie in the 17 rules that stock blocks also break | pass; 184,653 such markers | same; LVS traces the GDS to the cells' pins, since ASAP7 has no LVS deck |
-| Banned cells of the kit update | none | none at either level | none at either level | `make banned-check` and `banned-check-fault` |
-| Outline, pins and macro placements as frozen | identical | | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) | `make frozen-check` and `frozen-check-fault`, the frozen check of lane ER6 and top ER4 |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | the same, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane` and `eco-scan-top` in R3 |
-| Control outputs after reset, four-state | none unknown | none unknown (RTL) | none unknown (ECO netlists) | `make xcheck`, `make eco-xcheck` |
-| Lane starting utilization | 54% | 53.9% | unchanged | lane placement, commit ab0d25a |
-| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um² | unchanged | lane S8, top S12; lane ER6, top ER4 |
-| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | unchanged | top T19 |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 3.3%, top 18.9% | `make vt-share` and `make eco-vt-share` in R3 |
-| Size, placed instances of 8 lanes and the top | estimate about 210,000; plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03% from the plan) | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | `make size-check` on S8 and S12, `make eco-size-check` on ER6 and ER4 |
-| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | the same RTL and testbench | top S12, lane S8, and CI |
-| Mutants caught, all and control | the sign-off command's limits | top 100% and 95.0% (30 of 30, 19 of 20); lane 86.7% and 90.0% (26 of 30, 18 of 20) | the same RTL and testbench, the same scores | top S12, lane S8; top ER4, lane ER6 |
-| Power at TT, `func` workload | recorded | top 291.6 mW with the lanes | 293.9 mW | top S12, top ER4 |
+Frozen design:
 
-Static IR drop per rail, the lane's own drop and the top's drop at the
-lane's supply node, where each adds to the other, against the 3% of the
-specification:
+| Target | Limit | 1.0 (lane S8, top S12) | 1.1 (lane S9, top S13) |
+|---|---|---|---|
+| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more; 1.1 aims at 20 | lane +31.2; top +0.6 (`chn_ld_ready[29]` into `u_lane7`) | lane +32.3; top +21.2 (`chn_ld_ready[0]` into `u_lane0`) |
+| Setup at TT and FF, `func` | slack 0 or more | lane +120.3, +153.7; top +209.1, +298.8 | lane +121.1, +153.7; top +210.1, +298.2 |
+| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +41.7, +109.1, +145.9; top +317.5, +496.5, +599.1 | lane +44.0, +110.1, +146.4; top +272.3, +477.1, +592.7 |
+| Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.0, +26.2, +15.4; top +38.9, +21.2, +3.7 | lane +44.8, +27.7, +11.7; top +35.8, +20.9, +7.3 |
+| Flat timing of the top with its lanes, SS setup, registers and ports | slack 0 or more; 1.1 aims at 20 | +6.7 and +11.8 | +28.4 and +27.6 |
+| Flat timing, FF hold, registers and ports; SS `shift` | slack 0 or more | +5.5 and +4.0; +315.8 | +9.2 and +8.1; +274.7 |
+| Static IR drop, lane + top at the lane's supply node | lane 0.6%, top 2.4%, 3% per rail | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.94 = 2.49% | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.95 = 2.50% |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 2.0%, top 22.0% |
+| Size, placed instances of 8 lanes and the top | plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03%) | 8 x 21,992 + 82,773 = 258,709 (+1.1%) |
+| Power at TT, `func` workload, with the lanes | recorded | 291.6 mW | 291.3 mW |
+| DRC and LVS | no class beyond a stock block's | pass; 184,015 markers in the 17 rules that stock blocks also break | pass; 178,953 such markers |
 
-| Rail | Design | Lane, at its M6 pins | Top, at the worst lane's supply node | Sum |
-|---|---|---|---|---|
-| VDD | frozen | 0.55% (3.85 mV) | 1.82% (12.7 mV, `u_lane6`) | 2.37% |
-| VSS | frozen | 0.55% (3.88 mV) | 1.94% (13.6 mV, `u_lane7`) | 2.49% |
-| VDD | ECO | 0.55% (3.85 mV) | 1.83% (12.8 mV, `u_lane6`) | 2.38% |
-| VSS | ECO | 0.55% (3.88 mV) | 1.95% (13.7 mV, `u_lane7`) | 2.50% |
+ECO design:
 
-The kit-update ECO added 82 cells and resized 27 in the lane, and in the
-top added 31, removed 4 hold buffers and resized 210. Nothing was moved
-(runs/2026-12-21-kit-eco.rst).
+| Target | Limit | 1.0 (lane ER6, top ER4) | 1.1 (lane ER8, top ER6) |
+|---|---|---|---|
+| Setup at SS, `func` | slack 0 or more; 1.1 aims at 10 | lane +30.4; top +6.4 (`chn_ld_ready[30]` into `u_lane7`) | lane +30.4; top +14.3 (`wk_ld_rel_slot[1]` into `u_lane0`) |
+| Setup at TT and FF, `func` | slack 0 or more | lane +119.9, +153.3; top +207.2, +297.4 | lane +120.5, +153.3; top +209.2, +298.6 |
+| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +41.0, +108.7, +145.6; top +310.9, +491.1, +594.5 | lane +43.1, +109.4, +145.9; top +265.3, +471.5, +588.1 |
+| Hold at SS, TT and FF, both modes | slack 0 or more | lane +47.7, +29.4, +15.4; top +39.1, +21.7, +3.3 | lane +45.3, +31.2, +18.4; top +35.8, +20.8, +9.6 |
+| Flat timing, SS setup, registers and ports; FF hold | slack 0 or more; 1.1 aims at 10 for setup | +13.3 and +17.9; +5.8 and +3.4 | +21.5 and +29.1; +9.6 and +12.5 |
+| Static IR drop | as above | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.95 = 2.50% | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.96 = 2.51% |
+| SLVT share of cells | at most 25% | lane 3.3%, top 18.9% | lane 2.0%, top 22.2% |
+| Size | as above | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | 8 x 22,106 + 82,805 = 259,653 (+1.4%) |
+| Power at TT, `func` workload | recorded | 293.9 mW | 293.7 mW |
+| Banned cells of the kit update | none | none at either level | none at either level |
+| Outline, pins and macro placements as frozen | identical | identical at both levels | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) |
+| Cells added, removed, resized, moved | recorded | lane 82, 0, 27, 0; top 31, 4, 210, 0 | lane 114, 0, 30, 0; top 34, 2, 166, 0 |
+
+Both releases and both designs:
+
+| Target | Limit | Result | Runs |
+|---|---|---|---|
+| Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, every top run |
+| Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
+| Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane`, `eco-scan-top` in R3 and R4 |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL and ECO netlists) | `make xcheck`, `make eco-xcheck` |
+| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um², the same outlines and pins in 1.0 and 1.1 | every run |
+| Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
+| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | every whole run |
+| Mutants caught, all and control | the sign-off command's limits | top 100% and 95.0% (30 of 30, 19 of 20); lane 86.7% and 90.0% (26 of 30, 18 of 20) | every whole run |
+
+The static IR drop adds the lane's own drop at its M6 pins to the top's
+drop at the worst lane's supply node, against the 3% of the
+specification. In 1.1 the top's worst VDD node is at `u_lane6` (12.7 mV frozen, 12.8 mV ECO) and its worst VSS node at `u_lane5` (13.6 and 13.7 mV); the lanes' own drop is 3.85 mV on VDD and 3.88 mV on VSS in both designs.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
-The closing runs of the frozen design are recorded in
-runs/2026-12-21-top-closure.rst, those of the ECO in
-runs/2026-12-21-kit-eco.rst, run R1 in runs/2026-12-22-release.rst,
-and the release run R3 with its verdicts in
-runs/2026-12-22-release-R3.rst.
+The records of 1.1 are runs/2026-12-23-timing-correlation.rst,
+runs/2026-12-23-chaining-hold.rst, runs/2026-12-23-paths-under-20.rst and
+runs/2026-12-23-release-R4.rst. Those of 1.0 are the closure of the frozen
+top (runs/2026-12-21-top-closure.rst), its ECO
+(runs/2026-12-21-kit-eco.rst) and its release runs
+(runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst).
 
 ## Documents
 
@@ -139,8 +158,8 @@ checks at both levels, every testbench run again in the four-state
 simulator, a four-state check that no control output is unknown after
 reset, the lane flow through its views with its own checks and an
 equivalence proof of its placed netlist, and the sign-off command's early
-checks at both levels. It took 20 minutes on 15 cores in the last
-clean-clone run. Results go to `build/`.
+checks at both levels. It took 18 minutes on 15 cores in the last
+clean-clone run, beside a sign-off run. Results go to `build/`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command whole at each level, and then the project's own checks:
@@ -155,7 +174,7 @@ of both levels (`make kit-update`, `make lane-eco`, `make top-eco`), runs
 the sign-off command on each ECO level with `--release`, the ECO's own
 checks (no banned cell in either netlist, outlines, pins and macro
 placements as frozen, and the checks above on the ECO netlists), and
-writes the hand-off views (`make handoff`). The frozen levels' whole runs
+writes the hand-off of both designs (`make handoff`). The frozen levels' whole runs
 use `--record` and rewrite runs/signoff.csv. The ECO's release runs
 compare their figures with the rows committed there, so commit the file
 after a change that moves them (for example with `make lane-eco-signoff
@@ -166,10 +185,10 @@ seven cores each, while the builds and the checks that need no sign-off
 run go on beside them. A step runs even when an earlier one failed,
 unless it needs that one, and build/signoff-all/steps.txt lists each step
 with its exit code and minutes; `make signoff-tally` judges that list
-again. It runs outside CI. In R3 on 15 cores it took 2 h 9 min: the
-layout of both levels 12 minutes, the ECO layouts 5, the whole runs 12
-minutes (lane S8), 56 minutes (top S12), 11 minutes (lane ER6) and
-49 minutes (top ER4). R1 at commit 7a97686 took 4 h 19 min
+again. It runs outside CI. In R4 on 15 cores it took 2 h 13 min: the
+layout of both levels 9 minutes, the ECO layouts 4, the whole runs 11
+minutes (lane S9), 56 minutes (top S13), 11 minutes (lane ER8) and
+55 minutes (top ER6). R3 at commit da584af took 2 h 9 min. R1 at commit 7a97686 took 4 h 19 min
 on the 15 cores of an earlier machine. Most of a top run goes to the
 constraint audits at SS, which search from each of the top's 2,626 ports
 twice, and to DRC. Other targets: `make model` (ordering models),
@@ -181,40 +200,42 @@ minutes.
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own (`aim:setup_margin`),
-for the setup margin below. The sign-off command judges no check by it:
-the release runs of R3 (lane ER6, top ER4) had that row and gave SIGNOFF
-PASS. These items are open:
+`signoff/pending` is empty: no row of any kind is open. These items are
+open in the project's own view:
 
-- Setup margin at the top. The frozen top passes setup at SS by +0.6 ps
-  (S9, S10, S12) and by +6.7 ps flat, short of the 20 ps that the kit update's
-  higher wire capacitance was meant to start from, and the ECO top passes
-  by +6.4 ps. The specification's limit (slack 0 or more) is met. The
-  last paths are the chaining inputs into `u_lane7`, each a hold buffer
-  and an input buffer between the port and the lane pin. The lane's view
-  asks 49.4 ps of hold at FF on these pins, so the top puts the hold
-  buffer in front of the lane's whole fanout, and it costs the long
-  branch about 30 ps at SS, while at the four pins setup at SS and hold at
-  FF add up to only 10 to 20 ps. Three changes raised the margin
-  elsewhere but not here: the stream cursors' logic in the RTL (the
-  cursors now have +21.1 ps), SLVT on the paths that a sign-off run listed
-  with the removal of spare hold buffers in the repair stage (S7's -4.4 ps
-  to +0.6 ps), and in the ECO the removal of hold buffers by sign-off's own
-  hold figures (the inputs into `u_lane4`, -6.4 ps to above +6.4 ps). A
-  fourth, trial X1, gave the lane an earlier hold budget on these pins so
-  that its own repair delays only the short branch. That took 35 ps off
-  the hold that the top must meet and put 10 ps on the lane's setup, and
-  the top built on it needs its closure again, so it was stopped
-  (runs/2026-12-22-chaining-hold-trial.rst). Below 20 ps there are also
-  paths between registers (+6.8 ps, `u_read_path.replay_offset` from
-  `input_tag`) and at the memory response inputs (+12.9 ps), so a margin
-  of 20 ps needs a new frozen design and its own ECO.
-- The frozen top's repair stage takes its last SLVT swaps from a list of
-  endpoints that a sign-off run wrote (`flow/vlsu/setup_endpoints.txt`,
-  from S7 on T19), and the ECO top takes its SLVT list from S9 and its
-  list of spare hold buffers from a first ECO's sign-off run (both in
-  `eco/`). A layout change before either stage needs a sign-off run first
-  and new lists.
+- No run of `make signoff` has passed every step at 1.1. R4 passed all but
+  the two size checks, whose script did not know the names `pad` and
+  `lane_clock_delay` (fixed in commit 3f3c149, after which they pass on
+  R4's layouts: 8 x 21,992 + 82,773 = 258,709 frozen and 8 x 22,106 +
+  82,805 = 259,653 ECO). The layouts repeat byte for byte, so one more
+  run at the fixed commit should give the same figures.
+
+- The router's extraction gives about 12% more wire capacitance than the
+  extraction that sign-off runs with the same rules, and none of its
+  settings changes that. The router therefore reads setup at SS up to
+  31 ps worse than sign-off and hold at FF at the lane pins up to 7.2 ps
+  better. The flow's repair margins allow for this (design plan, Budgets,
+  Repair margins), so the flow over-repairs some register paths.
+- The top's route stage keeps the port budgets' reference register that
+  was picked on the database without parasitics. Picked again on the
+  global routes, it moved the repair enough that the incremental route
+  overflowed (trial T22a). The routed repair stage picks it again on
+  extracted wires, so the final repair is not affected.
+- The repair on the global routes leaves up to about a hundred gcell edges
+  in the strip's lower rows one to three tracks over the adjusted
+  capacity, and the route stage passes up to 150 such edges to detailed
+  routing, which cleared them in every run so far. The strip is full
+  there (121% of what detailed routing can take in places at the first
+  global route), so a change to the top's logic or lanes can push it over.
+- The lane pads only those endpoints of its chaining inputs whose setup
+  lies 20 ps above the input's worst, and leaves the rest to the router's
+  hold repair, which pads the port's net. The lane's setup arcs at SS
+  therefore rose by 7.5 ps on `chn_ld_ready` and 25.6 ps on
+  `chn_st_stream` against 1.0, for about 20 ps less hold.
+- The thinnest setup path of the ECO top is now the wakeup's release into
+  `u_lane0` (+14.3 ps), whose clock stayed the earliest of the lanes
+  because its first delay buffer overshot the latest lane and was taken
+  out.
 - Mutants. Mutant 108 of the top's control draw cannot change any
   behaviour, as the plan's verification section explains. In the lane's
   draw, mutants 8, 12, 28 and 91 cannot change any behaviour either, by
