@@ -228,7 +228,7 @@ supplies on all of them, so your grid's own drop to those straps comes on
 top. Each lane's drop is measured at its own M6 pins, and the top's at the
 worst lane's supply node, so the two add up.
 
-.. list-table:: Static IR drop of the ECO design (lane ES1, top ES1)
+.. list-table:: Static IR drop of the ECO design (lane ER8, top ER6)
    :header-rows: 1
 
    * - Rail
@@ -243,13 +243,28 @@ worst lane's supply node, so the two add up.
      - 3%
    * - ``VSS``
      - 0.55% (3.88 mV)
-     - 1.95% (13.7 mV, ``u_lane7``)
-     - 2.50%
+     - 1.96% (13.7 mV, ``u_lane5``)
+     - 2.51%
      - 3%
 
-The block draws 293.9 mW at TT with the ``func`` workload of the
-testbench, 30.3 mW of it in each lane. The SRAMs' power is what their
-Liberty states, so power and the drop inside the lanes are estimates.
+.. list-table:: Power at TT with the ``func`` workload of the testbench
+   :header-rows: 1
+
+   * - Design
+     - Release 1.0
+     - Release 1.1
+   * - Frozen, block with its lanes
+     - 291.6 mW (top S12)
+     - 291.3 mW (top S13)
+   * - ECO, block with its lanes
+     - 293.9 mW (top ER4)
+     - 293.7 mW (top ER6)
+   * - ECO, one lane
+     - 30.3 mW (lane ER6)
+     - 30.4 mW (lane ER8)
+
+The SRAMs' power is what their Liberty states, so power and the drop
+inside the lanes are estimates.
 
 The kit update ECO
 ------------------
