@@ -147,13 +147,13 @@ In the table, ``NAME`` stands for ``vlsu`` and for ``vlsu_lane``.
        figures and every check with its items.
 
 Read the constraints from the design folder, because they source the
-common file by its path under ``constraints``. They also source a helper
+common file by its path under ``constraints``. They also source a Tcl file
 of the sign-off command that sets the port budgets from the registers'
 mean clock arrival, so they need that command. The ``eco`` folder also
 holds ``constraints/routed/vlsu.func.sdc`` and
 ``constraints/routed/vlsu.shift.sdc``. These are the ECO top's constraints
 as read on the routed top and written out with the port delays as plain
-figures, for tools without the helper. In ``func`` they leave the scan
+figures, for tools without that file. In ``func`` they leave the scan
 enable free, as the timing models do.
 
 The manifest
