@@ -108,6 +108,7 @@ module vlsu_stream_table
   logic [19:0] count_minus_one;
   logic        command_unit_up;
   logic        command_unit_down;
+  logic        command_short;
   logic        command_long;
   logic [5:0]  low_byte;
   logic        misaligned;
@@ -135,7 +136,11 @@ module vlsu_stream_table
   // Stride class and lines per group of the new stream
   assign command_unit_up = command_step == (48'd1 << command_width);
   assign command_unit_down = command_step == (48'd0 - (48'd1 << command_width));
-  assign command_long = (command_step[47:6] != 42'd0) && (command_step[47:6] != {42{1'b1}});
+  // Take -64 as a long stride although its bits above bit 5 are all ones, because
+  // the run length would negate its 7-bit field to a magnitude of 0
+  assign command_short = (command_step[47:6] == 42'd0) ||
+                         ((command_step[47:6] == {42{1'b1}}) && (command_step[5:0] != 6'd0));
+  assign command_long = !command_short;
   assign low_byte = command_negative ? base[5:0] + 6'(4'd1 << command_width) : base[5:0];
   assign misaligned = low_byte != 6'd0;
   assign group_lines = (4'd1 << command_width) + {3'd0, misaligned};
