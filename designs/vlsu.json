@@ -82,7 +82,8 @@
       "+test=refused",
       "+test=unaligned",
       "+test=streams",
-      "+test=lookups"
+      "+test=lookups",
+      "+test=long_strides,chained_stores,space_ends"
     ]
   },
   "spec": "doc/interface.rst",
