@@ -83,7 +83,8 @@
       "+test=unaligned",
       "+test=streams",
       "+test=lookups",
-      "+test=long_strides,chained_stores,space_ends"
+      "+test=long_strides,chained_stores,space_ends",
+      "+test=ahb_reset_start,core_reset_short,busy_in_reset,plain_writes"
     ]
   },
   "spec": "doc/interface.rst",
