@@ -82,7 +82,9 @@
       "+test=refused",
       "+test=unaligned",
       "+test=streams",
-      "+test=lookups"
+      "+test=lookups",
+      "+test=long_strides,chained_stores,space_ends",
+      "+test=ahb_reset_start,core_reset_short,busy_in_reset,plain_writes"
     ]
   },
   "spec": "doc/interface.rst",
