@@ -27,7 +27,9 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released
-       synchronously inside the unit.
+       synchronously inside the unit. The unit clears its registers on
+       rising edges of ``clk``, so ``clk`` must give at least three of them
+       while ``rst_n`` is low.
    * - ``hclk``
      - in
      - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
@@ -44,7 +46,9 @@ Streams and groups
 
 A stream is described by a 48-bit byte base address, a signed byte stride,
 an element width W of 1, 2, 4 or 8 bytes, an element count and a kind (load
-or store). Element e lies at byte address ``base + e * stride``. Elements
+or store). Element e lies at byte address ``base + e * stride``, which
+must lie between 0 and 2^48 - 1 for every element of the stream. The unit
+does not order streams whose ranges wrap past either end. Elements
 are numbered in groups of 64. Element e belongs to group ``e / 64`` and to
 lane ``e mod 8``, so every lane holds up to eight elements of each group.
 The last group of a stream is short when the count is not a multiple of 64.
@@ -114,12 +118,14 @@ The unit requests each line that holds at least one element of a group,
 once for each group that needs it. A line that holds the end of one group
 and the start of the next is therefore requested twice. One request carries
 every element of a unit-stride stream (stride equal to W or to -W) that lies
-in the line and belongs to the group, and at most eight consecutive elements
-of any other stride.
+in the line and belongs to the group. For any other stride a line is
+requested once for each run of up to eight consecutive elements of the
+group in it, so a full group of stride 0 requests its line eight times.
 
-``mem_rd_rsp_ready`` is high whenever the unit is out of reset, except in
-the cycle after it takes the last line of a short group. That cycle is left
-empty so that the lanes can write the group's final partial word.
+``mem_rd_rsp_ready`` is high while ``rst_n`` is high, from the instant it
+rises, except in the cycle after it takes the last line of a short group.
+That cycle is left empty so that the lanes can write the group's final
+partial word.
 
 Memory write port
 -----------------
@@ -163,13 +169,16 @@ Memory write port
    * - ``mem_wr_rsp_ready``
      - out
      - 1
-     - The unit takes the response. High whenever out of reset.
+     - The unit takes the response. High while ``rst_n`` is high, from
+       the instant it rises.
    * - ``mem_wr_rsp_tag``
      - in
      - 14
      - The tag of the acknowledged request.
 
-Write responses may return in any order. A write tag is free again once
+Write responses may return in any order. The unit never has two
+outstanding writes that enable the same byte, so the memory may complete
+outstanding writes in any order. A write tag is free again once
 its response has been taken, so the memory can use the whole tag as a key.
 The memory must acknowledge a
 write only once a later read of the same bytes returns the new data. A
@@ -257,9 +266,10 @@ Store chaining ports
 A word is transferred on a rising edge at which ``chn_st_valid[i]`` and
 ``chn_st_ready[4i + chn_st_stream[2i+1:2i]]`` are both high. The unit raises
 ready for stream s only while s is an active store stream and lane i has
-buffer room for its next word. The ready bits never depend on the offered
-word. The lane that drives the port may choose which stream to offer from
-the ready bits and may change its offer in any cycle.
+buffer room for its next word. A store stream is active from the
+acceptance of its start until it is finished. The ready bits never depend
+on the offered word. The lane that drives the port may choose which stream
+to offer from the ready bits and may change its offer in any cycle.
 
 The words of each store stream must arrive in the packing order above. A
 word whose ``last`` bit does not match the position of the lane's last word
@@ -328,8 +338,10 @@ AHB-Lite slave
 A transfer with a size other than 32 bits, to an unmapped address, or to an
 address with ``haddr[1:0]`` not zero, ends with the two-cycle ERROR response
 and changes nothing. A write to ``CONTROL`` while the command crossing is
-busy is held with ``hreadyout`` low until the crossing is free. Every other
-access ends with no wait state.
+busy is held with ``hreadyout`` low until the crossing is free. A write to
+``UNIT_STATUS`` with ``CLEAR`` 0 ends OKAY after one wait state when the
+crossing is busy or the core is in reset. Every other access ends with no
+wait state.
 
 Scan
 ----
@@ -365,6 +377,7 @@ Registers
 
 Stream s has a block of registers at ``0x20 * s`` (s = 0 to 3). The unit's
 registers start at ``0x80``. Reserved bits read as zero and ignore writes.
+A write to ``ID``, or to a read-only field, ends OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +424,8 @@ registers start at ``0x80``. Reserved bits read as zero and ignore writes.
      - ``UNIT_STATUS``
      - RO/W1C
      - Bit 0 ``CORE_RESET`` (RO): the core is in reset. Bit 1
-       ``CORE_RESET_SEEN`` (W1C). Bit 2 ``STALE`` (RO). Bit 8 ``CLEAR``
-       (write 1).
+       ``CORE_RESET_SEEN`` (W1C), held set while ``CORE_RESET`` reads 1.
+       Bit 2 ``STALE`` (RO). Bit 8 ``CLEAR`` (write 1, reads 0).
 
 The stream registers may be written at any time. A start copies them, so
 later writes do not affect a running stream.
@@ -451,6 +464,11 @@ when one of these holds, and ``ERROR`` is set with ``CODE``:
    * - 7
      - The core is in reset.
      - AHB domain
+
+When several causes hold, ``CODE`` gives the first in the order 7, 1, 2,
+3, 4, 5, 6. A refusal sets ``ERROR`` and overwrites ``CODE`` even when
+``ERROR`` is already set. An accepted start leaves ``ERROR`` and ``CODE``
+as they are.
 
 A start refused in the AHB domain never crosses to the core. A start refused
 with CODE 7 also ends with an ERROR response. A load stream with stride 0
@@ -528,17 +546,19 @@ Reset
      - From the first instant, every ``valid`` and ``ready`` output of the
        memory and chaining ports is low. Every stream is aborted and the
        slots, scoreboards and range-tag table are cleared.
-     - Registers keep their values. ``CORE_RESET`` and
-       ``CORE_RESET_SEEN`` are set. ``BUSY`` reads 0 for every stream. A
-       start or clear ends with an ERROR response and CODE 7. A start that
-       was crossing is lost and ends with an ERROR response.
+     - Registers keep their values. ``LAST_ERR`` is cleared.
+       ``CORE_RESET`` and ``CORE_RESET_SEEN`` are set. ``BUSY`` reads 0 for
+       every stream. A start or clear ends with an ERROR response and
+       CODE 7. A start that was crossing is lost and ends with an ERROR
+       response.
    * - ``hresetn`` low
      - Running streams go on to the end. A start whose request had reached
        the core side before the reset is carried out; any other is lost.
      - From the first rising edge of ``hclk`` at which ``hresetn`` is low,
        ``hreadyout`` is high, ``hresp`` is OKAY, no transfer is taken, and
-       every register is cleared. ``BUSY`` shows the core's streams from
-       the first access after the reset ends.
+       every register is cleared except ``BUSY``, ``LAST_ERR``, ``STALE``
+       and ``CORE_RESET``, which show the core's state from the first
+       access after the reset ends.
 
 The memory must drop every outstanding request of this unit when
 ``rst_n`` goes low, and must not answer it after the reset. A read response
@@ -580,20 +600,30 @@ that rate together.
 A short group costs one more empty cycle at the read port.
 
 A group's first word is valid at every lane's load port at most 11 cycles
-after the cycle in which its last line is taken at the read port, when no
-chaining read meets a buffer write in the same bank and the lanes are
-ready. The load buffer has two banks, and a group's bank is bit 0 of
-its load slot (bits 11:6 of its read tags). Each stream number alternates
-the bank from one group to its next, starting with bank 1 after a core
-reset and carrying on across restarts. Streams choose their banks
-independently, so interleaved streams can meet in one bank. A group that every lane holds is released at most two cycles later.
+after the cycle in which its last line is taken at the read port, and a
+group that every lane holds is released at most two cycles later. Both
+figures hold when no chaining read meets a buffer write in the same bank,
+the lanes are ready, and every lane has sent the stream's earlier words. A
+lane sends the groups of one stream in order, so a group cannot pass the
+words of the group before it.
 
 These two figures are measured at the ports. A load group is complete in
 all lanes five cycles after its last line is taken (the end of its last
-buffer write), and its first word is valid two cycles after its release. So
-its load latency is the cycle of its first valid word at the slowest lane
-minus the cycle of its last line, and its release latency is that figure
-minus 7. With the lanes ready and no bank conflict the unit gives 8 and 1.
+buffer write). A short group whose last line holds bytes of two words of
+one lane is complete six cycles after it, because that lane writes the
+second word in the empty cycle that follows. A group's first word is valid
+two cycles after its release. So its load latency is the cycle of its first
+valid word at the slowest lane minus the cycle of its last line, and its
+release latency is that figure minus 7, or minus 8 for a group that is
+complete after six cycles. With the lanes ready and no bank conflict the
+unit gives 8 and 1, or 9 and 1 for such a short group.
+
+The load buffer has two banks, and a group's bank is bit 0 of its load
+slot (bits 11:6 of its read tags). A stream number takes the bank opposite
+to its previous group's when that bank has a free load slot, and otherwise
+the same bank. Its first group after a core reset takes bank 1 when it can,
+and the choice carries on across restarts. Streams choose their banks
+independently, so interleaved streams can meet in one bank.
 
 Lane partition ports
 --------------------
