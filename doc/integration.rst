@@ -349,9 +349,10 @@ Clocks, resets and scan
 -----------------------
 
 Drive ``clk`` at up to 900 MHz and ``hclk`` at up to 400 MHz. The two are
-asynchronous. ``rst_n`` may be asserted at any time. ``hresetn`` must be
-released on an ``hclk`` edge, as AHB-Lite requires, and ``hclk`` must run
-for at least one cycle while it is low.
+asynchronous. ``rst_n`` may be asserted at any time, and ``clk`` must give
+at least three rising edges while it is low. ``hresetn`` must be released
+on an ``hclk`` edge, as AHB-Lite requires, and ``hclk`` must run for at
+least one cycle while it is low.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The 70
 chains are listed in the interface specification. Lane i's six chains
