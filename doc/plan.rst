@@ -344,6 +344,8 @@ own.
 
 The core reset is synchronized in its own domain and then used
 synchronously, because no ASAP7 scan flop has an asynchronous reset.
+``clk`` must therefore give at least three rising edges while ``rst_n`` is
+low.
 ``hresetn`` is already synchronous to ``hclk`` (AHB-Lite releases it on a
 clock edge), so it is timed as an ``hclk`` input with the AHB budget and
 used directly. Only the reset
