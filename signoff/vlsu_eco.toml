@@ -120,7 +120,7 @@ reason = "the answer code is held in clk registers until the acknowledge has cro
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the raw core reset only gates the port handshakes and the lanes' port handshakes while it is low; the registers behind them are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
+reason = "the raw core reset only gates the port handshakes and the lanes' port handshakes while it is low; the interface requires clk to give at least three rising edges while rst_n is low, since with clk stopped through the reset, or a pulse without a rising clk edge, no register is cleared; with those edges the registers behind the handshakes are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
 
 [[crossing]]
 scheme = "other"
