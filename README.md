@@ -15,18 +15,14 @@ slices (32 SRAM macros in all).
 
 The block is handed over as two designs, the frozen design and its
 kit-update ECO, and the chip integrates the ECO. The figures of 1.1 come
-from run R4, `make signoff` from a clean checkout of commit 56b56a3 with
-an empty build folder. All four of its sign-off runs gave SIGNOFF PASS,
-the frozen levels in whole runs with `--record` (lane S9, top S13) and the
-ECO levels in release runs (lane ER8, top ER6), and 33 of its 35 steps
-passed. The two size checks stopped on two new cell-name prefixes that the
-script did not know, and R4 ended with `signoff: FAIL in size-check(exit
-2) eco-size-check(exit 2)`. Commit 3f3c149 teaches the script the two
-prefixes, and both checks pass on R4's layouts (see Open items). The other
-own checks passed on both designs: no banned cell, outlines, pins and
-macro placements as frozen, scan shift through every chain, the
-four-state reset check, flat timing and the SLVT share. `make handoff`
-wrote both designs with one manifest (see
+from run R5, `make signoff` from a clean checkout of commit 5e0118e with
+an empty build folder, in which every one of its 35 steps passed. All
+four of its sign-off runs gave SIGNOFF PASS, the frozen levels in whole
+runs with `--record` (lane S10, top S14) and the ECO levels in release
+runs (lane ER9, top ER7). The own checks passed on both designs: no
+banned cell, outlines, pins and macro placements as frozen, scan shift
+through every chain, the four-state reset check, flat timing, size and
+the SLVT share. `make handoff` wrote both designs with one manifest (see
 [doc/integration.rst](doc/integration.rst)).
 
 Release 1.1 keeps 1.0's RTL, testbench, outlines and pins, and gives the
@@ -48,16 +44,16 @@ commit.
 
 ## Targets and results
 
-The 1.1 figures come from run R4, `make signoff` from a clean checkout of
-commit 56b56a3: the frozen design's from the whole runs lane S9 and top S13
-(with `--record`), the ECO's from the release runs lane ER8 and top ER6,
+The 1.1 figures come from run R5, `make signoff` from a clean checkout of
+commit 5e0118e: the frozen design's from the whole runs lane S10 and top S14
+(with `--record`), the ECO's from the release runs lane ER9 and top ER7,
 and flat timing from the netlists and extraction of those runs. The 1.0
 figures come from run R3 at commit da584af (lane S8, top S12, lane ER6,
 top ER4). Slacks are in ps.
 
 Frozen design:
 
-| Target | Limit | 1.0 (lane S8, top S12) | 1.1 (lane S9, top S13) |
+| Target | Limit | 1.0 (lane S8, top S12) | 1.1 (lane S10, top S14) |
 |---|---|---|---|
 | Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more; 1.1 aims at 20 | lane +31.2; top +0.6 (`chn_ld_ready[29]` into `u_lane7`) | lane +32.3; top +21.2 (`chn_ld_ready[0]` into `u_lane0`) |
 | Setup at TT and FF, `func` | slack 0 or more | lane +120.3, +153.7; top +209.1, +298.8 | lane +121.1, +153.7; top +210.1, +298.2 |
@@ -73,7 +69,7 @@ Frozen design:
 
 ECO design:
 
-| Target | Limit | 1.0 (lane ER6, top ER4) | 1.1 (lane ER8, top ER6) |
+| Target | Limit | 1.0 (lane ER6, top ER4) | 1.1 (lane ER9, top ER7) |
 |---|---|---|---|
 | Setup at SS, `func` | slack 0 or more; 1.1 aims at 10 | lane +30.4; top +6.4 (`chn_ld_ready[30]` into `u_lane7`) | lane +30.4; top +14.3 (`wk_ld_rel_slot[1]` into `u_lane0`) |
 | Setup at TT and FF, `func` | slack 0 or more | lane +119.9, +153.3; top +207.2, +297.4 | lane +120.5, +153.3; top +209.2, +298.6 |
@@ -95,7 +91,7 @@ Both releases and both designs:
 | Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, every top run |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane`, `eco-scan-top` in R3 and R4 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane`, `eco-scan-top` in R3 and R5 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL and ECO netlists) | `make xcheck`, `make eco-xcheck` |
 | Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um², the same outlines and pins in 1.0 and 1.1 | every run |
 | Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
@@ -109,7 +105,7 @@ specification. In 1.1 the top's worst VDD node is at `u_lane6` (12.7 mV frozen, 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
 The records of 1.1 are runs/2026-12-23-timing-correlation.rst,
 runs/2026-12-23-chaining-hold.rst, runs/2026-12-23-paths-under-20.rst and
-runs/2026-12-23-release-R4.rst. Those of 1.0 are the closure of the frozen
+runs/2026-12-23-release-R4.rst and runs/2026-12-23-release-R5.rst. Those of 1.0 are the closure of the frozen
 top (runs/2026-12-21-top-closure.rst), its ECO
 (runs/2026-12-21-kit-eco.rst) and its release runs
 (runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst).
@@ -185,10 +181,10 @@ seven cores each, while the builds and the checks that need no sign-off
 run go on beside them. A step runs even when an earlier one failed,
 unless it needs that one, and build/signoff-all/steps.txt lists each step
 with its exit code and minutes; `make signoff-tally` judges that list
-again. It runs outside CI. In R4 on 15 cores it took 2 h 13 min: the
-layout of both levels 9 minutes, the ECO layouts 4, the whole runs 11
-minutes (lane S9), 56 minutes (top S13), 11 minutes (lane ER8) and
-55 minutes (top ER6). R3 at commit da584af took 2 h 9 min. R1 at commit 7a97686 took 4 h 19 min
+again. It runs outside CI. In R5 on 15 cores it took 2 h 6 min: the
+layout of both levels 8 minutes, the ECO layouts 3, the whole runs 10
+minutes (lane S10), 56 minutes (top S14), 11 minutes (lane ER9) and
+49 minutes (top ER7). R4 at commit 56b56a3 took 2 h 13 min, R3 at commit da584af took 2 h 9 min. R1 at commit 7a97686 took 4 h 19 min
 on the 15 cores of an earlier machine. Most of a top run goes to the
 constraint audits at SS, which search from each of the top's 2,626 ports
 twice, and to DRC. Other targets: `make model` (ordering models),
@@ -202,13 +198,6 @@ minutes.
 
 `signoff/pending` is empty: no row of any kind is open. These items are
 open in the project's own view:
-
-- No run of `make signoff` has passed every step at 1.1. R4 passed all but
-  the two size checks, whose script did not know the names `pad` and
-  `lane_clock_delay` (fixed in commit 3f3c149, after which they pass on
-  R4's layouts: 8 x 21,992 + 82,773 = 258,709 frozen and 8 x 22,106 +
-  82,805 = 259,653 ECO). The layouts repeat byte for byte, so one more
-  run at the fixed commit should give the same figures.
 
 - The router's extraction gives about 12% more wire capacitance than the
   extraction that sign-off runs with the same rules, and none of its
