@@ -294,6 +294,7 @@ module vlsu
     .hresetn           (hresetn),
     .clk               (clk),
     .rst_n             (rst_n),
+    .core_rst_n        (core_rst_n),
     .command_ready     (command_ready),
     .command_launch    (command_launch),
     .command_clear     (command_clear),

@@ -70,6 +70,7 @@ module vlsu_ahb_regs
   logic        stream_error [STREAMS];
   logic [2:0]  stream_code [STREAMS];
   logic        core_reset_seen;
+  logic        core_reset_last;
   logic        start_pending;
   logic [1:0]  pending_stream;
 
@@ -81,6 +82,7 @@ module vlsu_ahb_regs
   logic        access_ok;
   logic        command_write;
   logic        crossing_free;
+  logic        command_data;
 
   logic        response_ready;
   logic        response_error;
@@ -122,13 +124,13 @@ module vlsu_ahb_regs
   assign access_ok = size_ok & aligned & (stream_register | unit_register);
   assign command_write = ahb_hwrite & ((stream_register & (ahb_haddr[4:2] == OFFSET_CONTROL)) | (unit_register & ahb_haddr[2]));
 
-  // A command launched in this cycle makes the crossing busy for the next
-  assign crossing_free = command_ready & ~command_launch;
+  // Count the crossing busy from a launch on and while the core is in reset
+  assign crossing_free = command_ready & ~command_launch & ~status_core_reset;
 
-  // Choose the response. CONTROL and UNIT_STATUS writes are judged from the
-  // address phase alone, because the write data comes too late to set
-  // hreadyout in the first data cycle. The crossing is also busy while
-  // either reset holds it.
+  // Choose the response. A CONTROL or UNIT_STATUS write that finds the
+  // crossing busy takes one wait state, because its data comes too late to
+  // set hreadyout in the first data cycle. That cycle then ends a write that
+  // is neither a start nor a clear, and holds the others.
   always_comb begin
     next_ready = 1'b1;
     next_error = 1'b0;
@@ -142,7 +144,7 @@ module vlsu_ahb_regs
         next_hold = 1'b1;
       end
     end else if (response_hold) begin
-      if (command_ready) begin
+      if (command_ready || !command_data) begin
         next_ready = 1'b1;
       end else if (status_core_reset && reset_wait == RESET_WAIT_LIMIT) begin
         next_ready = 1'b0;
@@ -208,6 +210,7 @@ module vlsu_ahb_regs
   assign error_first = data_valid & data_write & ~response_ready & response_error;
   assign select_control = ~data_unit & (data_offset == OFFSET_CONTROL);
   assign select_unit_status = data_unit & data_offset[0];
+  assign command_data = (select_control & ahb_hwdata[0]) | (select_unit_status & ahb_hwdata[8]);
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -301,7 +304,7 @@ module vlsu_ahb_regs
     end else if (start && command_launch) begin
       start_pending <= 1'b1;
       pending_stream <= data_stream;
-    end else if (answer_refused || command_lost || command_ready) begin
+    end else if (command_done || command_lost) begin
       start_pending <= 1'b0;
     end
   end
@@ -336,21 +339,31 @@ module vlsu_ahb_regs
     end
   end
 
-  // Record a core reset
+  // Set CORE_RESET_SEEN as a core reset begins, so that a write of 1 clears
+  // it even while the reset lasts
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      core_reset_last <= 1'b0;
+    end else begin
+      core_reset_last <= status_core_reset;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       core_reset_seen <= 1'b0;
-    end else if (status_core_reset) begin
+    end else if (status_core_reset && !core_reset_last) begin
       core_reset_seen <= 1'b1;
     end else if (commit && select_unit_status && ahb_hwdata[1]) begin
       core_reset_seen <= 1'b0;
     end
   end
 
-  // Show a stream busy while the core runs it or its start is crossing
+  // Show a stream busy while the core runs it or its start is crossing, and
+  // never in a core reset
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      busy[s] = (status_busy[s] & ~status_core_reset) | (start_pending & (pending_stream == s[1:0]));
+      busy[s] = ~status_core_reset & (status_busy[s] | (start_pending & (pending_stream == s[1:0])));
     end
   end
 

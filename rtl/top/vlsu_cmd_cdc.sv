@@ -5,6 +5,7 @@ module vlsu_cmd_cdc (
   input  logic        hresetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
 
   // Register side (hclk)
   output logic        command_ready,
@@ -41,9 +42,6 @@ module vlsu_cmd_cdc (
 );
 
   logic        core_rst_hclk_n;
-  logic        either_rst_n;
-  logic        ahb_half_rst_n;
-  logic        core_half_rst_n;
 
   logic        request;
   logic        request_synced;
@@ -66,40 +64,29 @@ module vlsu_cmd_cdc (
   logic [1:0]  payload_width;
   logic        payload_store;
 
-  // Synchronize the core reset into hclk. The hclk side takes hresetn
-  // directly, as the register block does, because AHB-Lite releases it
-  // synchronously to hclk.
+  // Synchronize the core reset into hclk
   vlsu_reset_sync u_core_reset_hclk_sync (
     .clk       (hclk),
     .rst_n_in  (rst_n),
     .rst_n_out (core_rst_hclk_n)
   );
 
-  // Reset each half of the handshake on either reset
-  assign either_rst_n = rst_n & hresetn;
-
-  vlsu_reset_sync u_core_half_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (either_rst_n),
-    .rst_n_out (core_half_rst_n)
-  );
-
-  assign ahb_half_rst_n = hresetn & core_rst_hclk_n;
-
-  // Raise the request and take the answer
+  // Raise the request and take the answer. Both halves are reset by the core
+  // reset alone, so a command raised before an AHB reset runs to its answer
+  // and keeps the crossing busy until then.
   assign command_ready = half_running & ~request & ~acknowledge_synced;
   assign launch_accepted = command_launch & command_ready;
   assign answer = request & acknowledge_synced;
 
   vlsu_sync u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (ahb_half_rst_n),
+    .rst_n (core_rst_hclk_n),
     .d     (acknowledge),
     .q     (acknowledge_synced)
   );
 
   always_ff @(posedge hclk) begin
-    if (!ahb_half_rst_n) begin
+    if (!core_rst_hclk_n) begin
       half_running <= 1'b0;
       request <= 1'b0;
       command_done <= 1'b0;
@@ -131,8 +118,8 @@ module vlsu_cmd_cdc (
     end
   end
 
-  // Report a command cut short by a reset of the handshake. This tracker
-  // is reset by hresetn alone, so that it sees a core reset.
+  // Report a command cut short by a core reset. The tracker forgets a
+  // command at an AHB reset, so that its late answer changes nothing.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       command_open <= 1'b0;
@@ -184,10 +171,14 @@ module vlsu_cmd_cdc (
 
   assign status_core_reset = ~core_running_synced;
 
-  // Take the command and answer it
+  // Take the command and answer it. The core half leaves reset with the
+  // acknowledge high and takes no request until it sees the request low,
+  // because the AHB half may hold a request from before the reset until its
+  // next hclk edge. The synchronizer has no reset, so that it shows a real
+  // sample from the first cycle after the reset.
   vlsu_sync u_request_sync (
     .clk   (clk),
-    .rst_n (core_half_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_synced)
   );
@@ -195,10 +186,10 @@ module vlsu_cmd_cdc (
   assign capture = request_synced & ~waiting & ~acknowledge;
 
   always_ff @(posedge clk) begin
-    if (!core_half_rst_n) begin
+    if (!core_rst_n) begin
       cmd_valid <= 1'b0;
       waiting <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
       acknowledge_code <= 3'd0;
     end else begin
       cmd_valid <= capture;
@@ -218,7 +209,7 @@ module vlsu_cmd_cdc (
 
   // Capture the payload once the request is seen
   always_ff @(posedge clk) begin
-    if (!core_half_rst_n) begin
+    if (!core_rst_n) begin
       cmd_clear <= 1'b0;
       cmd_stream <= 2'd0;
       cmd_base <= 48'd0;

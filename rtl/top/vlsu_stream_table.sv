@@ -92,8 +92,6 @@ module vlsu_stream_table
   logic [47:0] limit;
   logic [1:0]  check_stream;
   logic        refuse;
-  logic        command_waiting;
-  logic        command_new;
 
   logic [STREAMS-1:0][STREAMS-1:0] started_before;
 
@@ -205,20 +203,6 @@ module vlsu_stream_table
     endcase
   end
 
-  // Keep a command that comes while another is handled. The crossing holds
-  // its payload until the answer, so only the request is remembered.
-  assign command_new = cmd_valid | command_waiting;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_waiting <= 1'b0;
-    end else if (state == IDLE) begin
-      command_waiting <= 1'b0;
-    end else if (cmd_valid) begin
-      command_waiting <= 1'b1;
-    end
-  end
-
   // Command sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,14 +217,14 @@ module vlsu_stream_table
       stale_clear <= 1'b0;
       case (state)
         IDLE: begin
-          if (command_new && cmd_clear) begin
+          if (cmd_valid && cmd_clear) begin
             cmd_resp_valid <= 1'b1;
             cmd_resp_code <= CODE_ACCEPTED;
             stale_clear <= 1'b1;
-          end else if (command_new && busy[cmd_stream]) begin
+          end else if (cmd_valid && busy[cmd_stream]) begin
             cmd_resp_valid <= 1'b1;
             cmd_resp_code <= CODE_BUSY;
-          end else if (command_new) begin
+          end else if (cmd_valid) begin
             state <= MULTIPLY;
           end
         end
