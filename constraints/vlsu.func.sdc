@@ -48,11 +48,6 @@ set_input_delay {*}$at_hclk -min 0 $ahb_inputs
 set_output_delay {*}$at_hclk -max 1250 $ahb_outputs
 set_output_delay {*}$at_hclk -min 0 $ahb_outputs
 
-# hresetn reaches the core clock only at the asynchronous clear of the command crossing's reset synchronizer,
-# which releases two clk edges later. It arrives after its AHB-Lite budget, so in place of the crossing bound
-# it gets that budget and one clk period.
-set_max_delay -ignore_clock_latency 2361 -from [get_ports hresetn] -to [get_clocks clk]
-
 # Scan ports
 # The specification gives them no budget in this mode; 100 ps leaves the wires to the farthest lane most
 # of the cycle. scan_en reaches the registers of both clocks.

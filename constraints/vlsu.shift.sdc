@@ -30,7 +30,3 @@ set_input_delay {*}$at_hclk -max 3000 [concat $ahb_inputs $ahb_scan_inputs]
 set_input_delay {*}$at_hclk -min 0 [concat $ahb_inputs $ahb_scan_inputs]
 set_output_delay {*}$at_hclk -max 3000 [concat $ahb_outputs $ahb_scan_outputs]
 set_output_delay {*}$at_hclk -min 0 [concat $ahb_outputs $ahb_scan_outputs]
-
-# hresetn reaches the core clock only at the asynchronous clear of the command crossing's reset synchronizer.
-# In place of the crossing bound it gets its input delay and one clk period, as in the functional mode.
-set_max_delay -ignore_clock_latency 4111 -from [get_ports hresetn] -to [get_clocks clk]

@@ -97,14 +97,8 @@ reason = "the command handshake's request and acknowledge, the stale flag and ea
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage1", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage2", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_cmd_cdc.u_core_reset_hclk_sync.sync_stage1", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage2", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
 reason = "the core reset is synchronized into clk, and into hclk for the command crossing's AHB side"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2"]
-reason = "the AHB reset is synchronized into clk, so that both halves of the command crossing are reset when either reset asserts"
 
 [[crossing]]
 scheme = "qualified"
