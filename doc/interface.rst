@@ -327,9 +327,14 @@ AHB-Lite slave
 
 A transfer with a size other than 32 bits, to an unmapped address, or to an
 address with ``haddr[1:0]`` not zero, ends with the two-cycle ERROR response
-and changes nothing. A write to ``CONTROL`` while the command crossing is
-busy is held with ``hreadyout`` low until the crossing is free. Every other
-access ends with no wait state.
+and changes nothing. A write to ``CONTROL`` or ``UNIT_STATUS`` takes one
+wait state, in which its data is read, while ``CORE_RESET`` reads 1 or the
+command crossing is busy. The crossing is busy from the end of a start or
+clear until its answer is back, at most 45 ``clk`` cycles plus 6 ``hclk``
+cycles later. A write that is neither a start nor a clear (``CONTROL`` bit
+0 or ``UNIT_STATUS`` bit 8 is 0) then ends OKAY and is applied. A start or
+clear is held with ``hreadyout`` low until the crossing is free. Every
+other access ends with no wait state.
 
 Scan
 ----
@@ -452,9 +457,8 @@ when one of these holds, and ``ERROR`` is set with ``CODE``:
      - The core is in reset.
      - AHB domain
 
-A start refused in the AHB domain never crosses to the core. A start refused
-with CODE 7 also ends with an ERROR response. A load stream with stride 0
-is accepted and reads the same element count times.
+A start refused in the AHB domain never crosses to the core. A load stream
+with stride 0 is accepted and reads the same element count times.
 
 ``BUSY`` is set from the write of ``CONTROL`` until the stream is finished.
 It reads the core's own busy level through a synchronizer, held high while
@@ -463,14 +467,41 @@ stream is finished when every lane has transferred its last word. A store
 stream is finished when every write of it has been acknowledged. A stream
 that was refused is not busy.
 
+The core counts a load stream busy for 4 ``clk`` cycles after its last word
+at the slowest lane, and a store stream for 5 ``clk`` cycles after its last
+write acknowledgement. The core frees at most one load group per cycle over
+all streams, so a load can take one cycle more for each group of another
+stream that is freed first. The range-tag entries of a store stream leave one
+per cycle in order, so a store takes one cycle more for each of its entries
+still waiting behind the one that its last acknowledgement completes (at
+most 15 more). A start that reaches the core in that time is refused with
+CODE 5.
+
+The core's busy level, ``LAST_ERR`` and ``STALE`` reach the registers
+through two-flop synchronizers. A change of any of them shows in every
+``STATUS`` or ``UNIT_STATUS`` read that ends 3 ``hclk`` cycles or more after
+it. ``LAST_ERR`` is set 1 ``clk`` cycle after the store word with the wrong
+``last`` bit is taken, and ``STALE`` at the ``clk`` edge that takes the
+dropped response. A refusal in the core (CODE 5 or 6) shows in every
+``STATUS`` read that ends 1 ``clk`` cycle plus 5 ``hclk`` cycles or more
+after the core refuses.
+
+A core reset loses a start that was crossing when ``rst_n`` fell, and sets
+``ERROR`` with CODE 7 in its ``STATUS``. A start or clear that is held at
+the bus, because the crossing was busy or because its address phase came
+after the AHB side saw the reset, ends with an ERROR response once it has
+been held for 8 ``hclk`` cycles with ``CORE_RESET`` at 1, and such a start
+also sets CODE 7. If ``CORE_RESET`` falls sooner, it is carried out after
+the reset. The AHB side sees the reset at the first rising edge of ``hclk``
+after ``rst_n`` falls. A start whose address phase is taken at that edge
+ends OKAY and is refused with CODE 7, and a clear there is lost.
+
 ``LAST_ERR`` is kept in the core domain and is cleared when the stream
 next starts. ``STALE`` is set in the core domain when a read response is
 dropped because its stream has no outstanding request, or a write response
 because its tag is not outstanding. A core reset clears it, and a response
 taken in the cycles after ``rst_n`` rises sets it again. Writing 1 to
-``CLEAR`` sends a command that clears ``STALE``. It is held, like a start,
-while the crossing is busy, and ends with an ERROR response while the core
-is in reset.
+``CLEAR`` sends a command that clears ``STALE``, and is held like a start.
 
 Ordering
 --------
@@ -528,13 +559,15 @@ Reset
      - From the first instant, every ``valid`` and ``ready`` output of the
        memory and chaining ports is low. Every stream is aborted and the
        slots, scoreboards and range-tag table are cleared.
-     - Registers keep their values. ``CORE_RESET`` and
-       ``CORE_RESET_SEEN`` are set. ``BUSY`` reads 0 for every stream. A
-       start or clear ends with an ERROR response and CODE 7. A start that
-       was crossing is lost and ends with an ERROR response.
+     - Registers keep their values. ``CORE_RESET`` reads 1, and
+       ``CORE_RESET_SEEN`` is set as the reset begins. A write of 1 clears
+       ``CORE_RESET_SEEN`` even while the reset lasts. ``BUSY`` reads 0 for
+       every stream while ``CORE_RESET`` reads 1. Starts and clears are
+       handled as Start and refusal gives.
    * - ``hresetn`` low
-     - Running streams go on to the end. A start whose request had reached
-       the core side before the reset is carried out; any other is lost.
+     - Running streams go on to the end. A start or clear whose write had
+       ended before the reset is carried out, its answer is dropped, and
+       the crossing stays busy until that answer is back.
      - From the first rising edge of ``hclk`` at which ``hresetn`` is low,
        ``hreadyout`` is high, ``hresp`` is OKAY, no transfer is taken, and
        every register is cleared. ``BUSY`` shows the core's streams from

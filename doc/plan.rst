@@ -81,9 +81,10 @@ Top (``vlsu``):
      - Per-stream registers, start checks, status. Sends starts and clears
        over the command crossing.
    * - Command crossing
-     - Four-phase request and acknowledge with the payload held. Each half
-       is reset by either reset. Status levels come back through
-       synchronizers.
+     - Four-phase request and acknowledge with the payload held. Both
+       halves are reset by the core reset alone, and the core half leaves
+       reset with the acknowledge high until it sees the request low.
+       Status levels come back through synchronizers.
    * - Stream table
      - Four streams: configuration, program-order age, busy, group and
        line position, pending range.
