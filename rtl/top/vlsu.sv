@@ -154,6 +154,8 @@ module vlsu
   logic [STREAMS-1:0][47:0]            footprint_low;
   logic [STREAMS-1:0][47:0]            footprint_high;
   logic [STREAMS-1:0]                  footprint_valid;
+  logic [STREAMS-1:0][6:0]             read_ahead;
+  logic [STREAMS-1:0]                  load_group_taken;
 
   // Load side
   logic [STREAMS-1:0]                  slot_ok;
@@ -368,7 +370,8 @@ module vlsu
     .st_last_err_stream (st_last_err_stream),
     .footprint_low      (footprint_low),
     .footprint_high     (footprint_high),
-    .footprint_valid    (footprint_valid)
+    .footprint_valid    (footprint_valid),
+    .read_ahead         (read_ahead)
   );
 
   // One address walk for each stream, read or drained
@@ -423,6 +426,7 @@ module vlsu
     .start_group_high (start_group_high),
     .group_enter      (group_enter),
     .load_group_done  (load_group_done),
+    .load_group_taken (load_group_taken),
     .drain_issue      (drain_issue),
     .drain_entry      (drain_entry),
     .drain_group_last (drain_group_last),
@@ -434,7 +438,8 @@ module vlsu
     .store_idle       (store_idle),
     .footprint_low    (footprint_low),
     .footprint_high   (footprint_high),
-    .footprint_valid  (footprint_valid)
+    .footprint_valid  (footprint_valid),
+    .read_ahead       (read_ahead)
   );
 
   // Load slots and wakeup
@@ -457,7 +462,8 @@ module vlsu
     .wk_ld_rel        (wk_ld_rel),
     .wk_ld_rel_slot   (wk_ld_rel_slot),
     .wk_ld_rel_stream (wk_ld_rel_stream),
-    .load_idle        (load_idle)
+    .load_idle        (load_idle),
+    .group_taken      (load_group_taken)
   );
 
   // Read requests

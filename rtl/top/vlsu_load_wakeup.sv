@@ -30,7 +30,8 @@ module vlsu_load_wakeup
   output logic [5:0]                      wk_ld_rel_slot,
   output logic [1:0]                      wk_ld_rel_stream,
 
-  output logic [STREAMS-1:0]              load_idle
+  output logic [STREAMS-1:0]              load_idle,
+  output logic [STREAMS-1:0]              group_taken
 );
 
   // Slot state
@@ -316,6 +317,15 @@ module vlsu_load_wakeup
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       load_idle[s] = held[s] == 7'd0;
+    end
+  end
+
+  // Report each group that every lane has taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_taken <= '0;
+    end else begin
+      group_taken <= free_for;
     end
   end
 

@@ -29,6 +29,7 @@ module vlsu_range_table
   // Group events
   input  logic [STREAMS-1:0]                          group_enter,
   input  logic [STREAMS-1:0]                          load_group_done,
+  input  logic [STREAMS-1:0]                          load_group_taken,
 
   // Store writes
   input  logic                                        drain_issue,
@@ -44,7 +45,8 @@ module vlsu_range_table
   output logic [STREAMS-1:0]                          store_idle,
   output logic [STREAMS-1:0][47:0]                    footprint_low,
   output logic [STREAMS-1:0][47:0]                    footprint_high,
-  output logic [STREAMS-1:0]                          footprint_valid
+  output logic [STREAMS-1:0]                          footprint_valid,
+  output logic [STREAMS-1:0][6:0]                     read_ahead
 );
 
   localparam int INDEX_BITS = $clog2(TAG_ENTRIES);
@@ -160,6 +162,7 @@ module vlsu_range_table
       candidate_group <= '0;
       retired <= '0;
       backlog <= '0;
+      read_ahead <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (start && start_stream == 2'(s)) begin
@@ -168,7 +171,10 @@ module vlsu_range_table
           candidate_group[s] <= 14'd0;
           retired[s] <= 14'd0;
           backlog[s] <= 8'd0;
+          read_ahead[s] <= 7'd0;
         end else begin
+          // Count groups read ahead of the lanes
+          read_ahead[s] <= read_ahead[s] + {6'd0, backlog[s] != 8'd0 && !store[s]} - {6'd0, load_group_taken[s]};
           if (candidate_step[s]) begin
             next_clear[s] <= 1'b1;
             candidate_clear[s] <= 1'b0;

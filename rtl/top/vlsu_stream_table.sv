@@ -51,10 +51,11 @@ module vlsu_stream_table
   input  logic [LANES-1:0]                 st_last_err,
   input  logic [LANES-1:0][1:0]            st_last_err_stream,
 
-  // Unread range of the load streams
+  // Footprints, and groups read ahead of the lanes
   input  logic [STREAMS-1:0][47:0]         footprint_low,
   input  logic [STREAMS-1:0][47:0]         footprint_high,
-  input  logic [STREAMS-1:0]               footprint_valid
+  input  logic [STREAMS-1:0]               footprint_valid,
+  input  logic [STREAMS-1:0][6:0]          read_ahead
 );
 
   localparam logic [2:0] CODE_ACCEPTED = 3'd0;
@@ -66,7 +67,9 @@ module vlsu_stream_table
     MULTIPLY,
     HIGH,
     CHECK_FIRST,
+    CHECK_BACK,
     CHECK_LIMIT,
+    CHECK_STRIDE,
     CHECK_RANGE,
     GROUP_SPAN,
     GROUP_FAR,
@@ -89,18 +92,20 @@ module vlsu_stream_table
   logic [47:0] total;
   logic [47:0] high;
   logic [47:0] point;
-  logic [47:0] limit;
+  logic [48:0] limit;
   logic [1:0]  check_stream;
+  logic [6:0]  groups_back;
+  logic        faster;
   logic        refuse;
   logic        command_waiting;
   logic        command_new;
 
   logic [STREAMS-1:0][STREAMS-1:0] started_before;
 
-  logic [47:0] adder_a;
-  logic [47:0] adder_b;
+  logic [48:0] adder_a;
+  logic [48:0] adder_b;
   logic        adder_carry;
-  logic [47:0] sum;
+  logic [48:0] sum;
   logic [47:0] command_step;
   logic [2:0]  element_last_byte;
   logic        command_negative;
@@ -116,6 +121,9 @@ module vlsu_stream_table
 
   logic [2:0]  other_last_byte;
   logic [47:0] other_step;
+  logic [47:0] other_group_step;
+  logic        other_zero;
+  logic        opposite;
   logic        overlap;
   logic        ahead;
   logic        check_skip;
@@ -123,8 +131,9 @@ module vlsu_stream_table
   logic [STREAMS-1:0] finished;
   logic [STREAMS-1:0] error_pulse;
 
-  // Shared adder
-  assign sum = adder_a + adder_b + {47'd0, adder_carry};
+  // Shared adder, one bit wider than an address so that a limit past either
+  // end of the space shows in bit 48
+  assign sum = adder_a + adder_b + {48'd0, adder_carry};
 
   assign command_step = {{16{command_stride[31]}}, command_stride};
   assign element_last_byte = (3'd1 << command_width) - 3'd1;
@@ -156,51 +165,67 @@ module vlsu_stream_table
     end
   end
 
-  // The unread range of a load stream is its footprint, from the first
-  // group not yet wholly read to its end
+  // Check a new store against an older stream. It is refused when it
+  // overlaps the footprint and lies ahead of the limit or moves faster in the
+  // same direction. A load of stride 0 counts as slower than every store.
   assign other_last_byte = (3'd1 << width[check_stream]) - 3'd1;
   assign other_step = {{16{stride[check_stream][31]}}, stride[check_stream]};
+  assign other_group_step = other_step << 6;
+  assign other_zero = stride[check_stream] == 32'd0;
+  assign opposite = !other_zero && (stride[check_stream][31] != command_negative);
   assign overlap = (low <= footprint_high[check_stream]) && (footprint_low[check_stream] <= high);
-  assign ahead = negative[check_stream] ? (base < limit) : (base > limit);
-  assign check_refuse = refuse | (overlap & ahead);
-  assign check_skip = !busy[check_stream] || store[check_stream] || (check_stream == command_stream) ||
-                      !footprint_valid[check_stream];
+  assign ahead = !limit[48] && (negative[check_stream] ? (base < limit[47:0]) : (base > limit[47:0]));
+  assign check_refuse = refuse | (overlap & (ahead | faster));
+  assign check_skip = !busy[check_stream] || (check_stream == command_stream) || !footprint_valid[check_stream];
 
   // Adder operands by step
   always_comb begin
-    adder_a = total;
-    adder_b = multiplicand;
+    adder_a = {1'b0, total};
+    adder_b = {multiplicand[47], multiplicand};
     adder_carry = 1'b0;
     case (state)
       HIGH: begin
-        adder_a = command_negative ? base : total;
-        adder_b = {45'd0, element_last_byte};
+        adder_a = {1'b0, command_negative ? base : total};
+        adder_b = {46'd0, element_last_byte};
       end
       CHECK_FIRST: begin
-        adder_a = negative[check_stream] ? footprint_high[check_stream] : footprint_low[check_stream];
-        adder_b = negative[check_stream] ? ~{45'd0, other_last_byte} : 48'd0;
+        adder_a = {1'b0, negative[check_stream] ? footprint_high[check_stream] : footprint_low[check_stream]};
+        adder_b = negative[check_stream] ? ~{46'd0, other_last_byte} : 49'd0;
         adder_carry = negative[check_stream];
       end
+      // Step a load's point back to the lanes, which feed a store from there
+      CHECK_BACK: begin
+        adder_a = {1'b0, point};
+        adder_b = ~{multiplicand[47], multiplicand};
+        adder_carry = 1'b1;
+      end
+      // Allow four groups ahead of a load and none ahead of a store
       CHECK_LIMIT: begin
-        adder_a = point;
-        adder_b = other_step << 8;
+        adder_a = {1'b0, point};
+        adder_b = store[check_stream] ? 49'd0 : {other_step[47], other_step << 8};
+      end
+      // Compare stride magnitudes, in the store's direction
+      CHECK_STRIDE: begin
+        adder_a = command_negative ? {command_step[47], command_step} : {other_step[47], other_step};
+        adder_b = command_negative ? ~{other_step[47], other_step} : ~{command_step[47], command_step};
+        adder_carry = 1'b1;
       end
       GROUP_SPAN: begin
-        adder_a = command_step << 6;
-        adder_b = ~command_step;
+        adder_a = {1'b0, command_step << 6};
+        adder_b = ~{command_step[47], command_step};
         adder_carry = 1'b1;
       end
       GROUP_FAR: begin
-        adder_a = base;
-        adder_b = point;
+        adder_a = {1'b0, base};
+        adder_b = {1'b0, point};
       end
       GROUP_FAR_BYTE: begin
-        adder_a = point;
-        adder_b = {45'd0, element_last_byte};
+        adder_a = {1'b0, point};
+        adder_b = {46'd0, element_last_byte};
       end
       default: begin
-        adder_a = total;
-        adder_b = multiplicand;
+        adder_a = {1'b0, total};
+        adder_b = {multiplicand[47], multiplicand};
       end
     endcase
   end
@@ -255,7 +280,9 @@ module vlsu_stream_table
           state <= command_store ? CHECK_FIRST : GROUP_SPAN;
         end
         CHECK_FIRST: begin
-          if (!check_skip) begin
+          if (!check_skip && !store[check_stream] && read_ahead[check_stream] != 7'd0) begin
+            state <= CHECK_BACK;
+          end else if (!check_skip) begin
             state <= CHECK_LIMIT;
           end else if (check_stream != 2'(STREAMS - 1)) begin
             check_stream <= check_stream + 2'd1;
@@ -267,7 +294,15 @@ module vlsu_stream_table
             state <= GROUP_SPAN;
           end
         end
+        CHECK_BACK: begin
+          if (groups_back[6:1] == 6'd0) begin
+            state <= CHECK_LIMIT;
+          end
+        end
         CHECK_LIMIT: begin
+          state <= CHECK_STRIDE;
+        end
+        CHECK_STRIDE: begin
           state <= CHECK_RANGE;
         end
         CHECK_RANGE: begin
@@ -321,25 +356,37 @@ module vlsu_stream_table
       end
       MULTIPLY: begin
         if (count_left[0]) begin
-          total <= sum;
+          total <= sum[47:0];
         end
         multiplicand <= multiplicand << 1;
         count_left <= count_left >> 1;
       end
       HIGH: begin
-        high <= sum;
+        high <= sum[47:0];
       end
       CHECK_FIRST: begin
-        point <= sum;
+        point <= sum[47:0];
+        multiplicand <= other_group_step;
+        groups_back <= read_ahead[check_stream];
+      end
+      CHECK_BACK: begin
+        if (groups_back[0]) begin
+          point <= sum[47:0];
+        end
+        multiplicand <= multiplicand << 1;
+        groups_back <= groups_back >> 1;
       end
       CHECK_LIMIT: begin
         limit <= sum;
       end
+      CHECK_STRIDE: begin
+        faster <= sum[48] && !opposite;
+      end
       GROUP_SPAN: begin
-        point <= sum;
+        point <= sum[47:0];
       end
       GROUP_FAR: begin
-        point <= sum;
+        point <= sum[47:0];
       end
       GROUP_FAR_BYTE: begin
         limit <= sum;
@@ -367,7 +414,7 @@ module vlsu_stream_table
       start_group_high = high;
     end else begin
       start_group_low = base;
-      start_group_high = limit;
+      start_group_high = limit[47:0];
     end
   end
 
