@@ -34,7 +34,7 @@ STRIDE_NOT_ALIGNED = 2
 STORE_STRIDE_ZERO = 3
 COUNT_ZERO = 4
 STREAM_BUSY = 5
-STORE_TOO_FAR_AHEAD = 6
+STORE_OVERLAP = 6
 CORE_IN_RESET = 7
 
 
@@ -76,11 +76,36 @@ def width_code(width):
 
 @dataclass(frozen=True)
 class ActiveLoad:
+    """An older load: its next unread group (read port) and next untaken group (lanes)."""
     stream: Stream
     next_unread_group: int
+    next_untaken_group: int = None
+
+    @property
+    def footprint_group(self):
+        return self.next_unread_group
+
+    @property
+    def anchor_group(self):
+        return self.next_unread_group if self.next_untaken_group is None else self.next_untaken_group
 
 
-def refusal(stream, busy=False, core_in_reset=False, older_loads=()):
+@dataclass(frozen=True)
+class ActiveStore:
+    """An older store and its next unwritten group."""
+    stream: Stream
+    next_unwritten_group: int
+
+    @property
+    def footprint_group(self):
+        return self.next_unwritten_group
+
+    @property
+    def anchor_group(self):
+        return self.next_unwritten_group
+
+
+def refusal(stream, busy=False, core_in_reset=False, older=()):
     """Code of a start: AHB-domain causes first, lowest code first, then the core-domain ones."""
     ahb_causes = []
     if stream.base % stream.width:
@@ -99,27 +124,41 @@ def refusal(stream, busy=False, core_in_reset=False, older_loads=()):
     if busy:
         return STREAM_BUSY
     if stream.kind == STORE:
-        for load in older_loads:
-            if store_too_far_ahead(stream, load):
-                return STORE_TOO_FAR_AHEAD
+        for other in older:
+            if store_refused(stream, other):
+                return STORE_OVERLAP
     return ACCEPTED
 
 
-def store_too_far_ahead(store, load):
-    """True when the store overlaps the load's unread range more than 32 groups ahead of it."""
-    source = load.stream
-    first_unread = load.next_unread_group * GROUP_ELEMENTS
-    if first_unread >= source.count:
-        return False
+def footprint(other):
+    """Byte range of an older stream's groups from its next unread or unwritten group on, or None."""
+    first = other.footprint_group * GROUP_ELEMENTS
+    if first >= other.stream.count:
+        return None
+    return other.stream.byte_range(first)
 
-    unread_low, unread_high = source.byte_range(first_unread)
+
+def store_refused(store, other):
+    """True when the store overlaps the older stream's footprint and runs ahead of it or faster."""
+    source = other.stream
+    reach = footprint(other)
+    if reach is None:
+        return False
     store_low, store_high = store.byte_range()
-    if store_high < unread_low or unread_high < store_low:
+    if store_high < reach[0] or reach[1] < store_low:
         return False
 
-    direction = (source.stride > 0) - (source.stride < 0)
-    ahead = (store.base - source.address(first_unread)) * direction
-    return ahead > AHEAD_GROUPS * GROUP_ELEMENTS * abs(source.stride)
+    # A load of stride 0 reads its bytes until its end, so every overlapping group waits for all of it
+    if source.stride == 0:
+        return True
+    same_direction = (store.stride > 0) == (source.stride > 0)
+    if same_direction and abs(store.stride) > abs(source.stride):
+        return True
+
+    direction = 1 if source.stride > 0 else -1
+    allowance = AHEAD_GROUPS * GROUP_ELEMENTS * abs(source.stride) if source.kind == LOAD else 0
+    anchor = source.address(other.anchor_group * GROUP_ELEMENTS)
+    return (store.base - anchor) * direction > allowance
 
 
 # Line requests

@@ -111,16 +111,22 @@ class Requests(unittest.TestCase):
         self.assertLess(request.read_tag(slot=63), 1 << 14)
 
 
+def older_from(fields):
+    stream = stream_from(fields["stream"], 1)
+    if stream.kind == STORE:
+        return model.ActiveStore(stream, fields["next_unwritten_group"])
+    return model.ActiveLoad(stream, fields["next_unread_group"], fields.get("next_untaken_group"))
+
+
 class Refusal(unittest.TestCase):
 
     def test_case_file(self):
         cases = json.loads((CASES / "refusals.json").read_text())
         for case in cases:
-            older = [model.ActiveLoad(stream_from(load["stream"], 1), load["next_unread_group"])
-                     for load in case.get("older_loads", [])]
+            older = [older_from(fields) for fields in case.get("older", [])]
             with self.subTest(case["name"]):
                 code = model.refusal(stream_from(case["stream"]), busy=case.get("busy", False),
-                                     core_in_reset=case.get("core_in_reset", False), older_loads=older)
+                                     core_in_reset=case.get("core_in_reset", False), older=older)
                 self.assertEqual(code, case["code"])
 
     def test_ahead_limit_is_4_groups_of_the_load_stride(self):
@@ -128,11 +134,70 @@ class Refusal(unittest.TestCase):
             width = abs(stride)
             load = Stream(1, LOAD, 1 << 24, stride, width, 64 * 100)
             limit = 4 * 64 * abs(stride)
-            for extra, code in ((0, model.ACCEPTED), (width, model.STORE_TOO_FAR_AHEAD)):
+            for extra, code in ((0, model.ACCEPTED), (width, model.STORE_OVERLAP)):
                 base = load.base + (limit + extra) * (1 if stride > 0 else -1)
-                store = Stream(0, STORE, base, width, width, 64)
+                store = Stream(0, STORE, base, stride, width, 64)
                 with self.subTest(stride=stride, extra=extra):
-                    self.assertEqual(model.refusal(store, older_loads=[model.ActiveLoad(load, 0)]), code)
+                    self.assertEqual(model.refusal(store, older=[model.ActiveLoad(load, 0)]), code)
+
+    def test_copies_within_4_groups_always_accepted(self):
+        print("refusal: copies below, in place and up to 4 groups above a load, wherever its reads and lanes stand")
+        for width in (1, 2, 4, 8):
+            for multiple in (1, 3, -1, -5):
+                stride = multiple * width
+                direction = 1 if stride > 0 else -1
+                load = Stream(1, LOAD, 1 << 30, stride, width, 64 * 60)
+                for offset in (-40, -1, 0, 1, 4):
+                    base = load.base + offset * 64 * stride
+                    store = Stream(0, STORE, base, stride, width, 64 * 60)
+                    for unread in (0, 7, 59):
+                        for untaken in (0, unread // 2, unread):
+                            older = [model.ActiveLoad(load, unread, untaken)]
+                            with self.subTest(stride=stride, offset=offset, unread=unread, untaken=untaken):
+                                self.assertEqual(model.refusal(store, older=older), model.ACCEPTED)
+                self.assertEqual(direction * (store.base - load.base), 4 * 64 * abs(stride))
+
+    def test_faster_store_in_the_same_direction(self):
+        print("refusal: a store that moves faster than an older stream it overlaps")
+        load = Stream(1, LOAD, 1 << 20, 8, 8, 64 * 10)
+        for stride, code in ((16, model.STORE_OVERLAP), (8, model.ACCEPTED), (-16, model.ACCEPTED)):
+            base = load.base if stride > 0 else load.base + 64 * 8 - 8
+            store = Stream(0, STORE, base, stride, 8, 64)
+            with self.subTest(stride=stride):
+                self.assertEqual(model.refusal(store, older=[model.ActiveLoad(load, 0)]), code)
+
+    def test_load_of_stride_0(self):
+        print("refusal: a store over the bytes of an older load of stride 0")
+        load = Stream(1, LOAD, 1 << 20, 0, 8, 64 * 3)
+        for stride in (8, -8, 64):
+            store = Stream(0, STORE, load.base, stride, 8, 16)
+            with self.subTest(stride=stride):
+                self.assertEqual(model.refusal(store, older=[model.ActiveLoad(load, 0)]), model.STORE_OVERLAP)
+        done = model.ActiveLoad(load, 3)
+        self.assertEqual(model.refusal(Stream(0, STORE, load.base, 8, 8, 16), older=[done]), model.ACCEPTED)
+
+    def test_store_against_an_older_store(self):
+        print("refusal: a store ahead of an older store's next unwritten group")
+        older = Stream(1, STORE, 1 << 20, -4, 4, 64 * 10)
+        for groups_ahead, code in ((0, model.ACCEPTED), (-3, model.ACCEPTED), (1, model.STORE_OVERLAP)):
+            base = older.base - groups_ahead * 64 * 4
+            store = Stream(0, STORE, base, -4, 4, 64 * 4)
+            with self.subTest(groups_ahead=groups_ahead):
+                self.assertEqual(model.refusal(store, older=[model.ActiveStore(older, 0)]), code)
+        store = Stream(0, STORE, older.base - 2 * 64 * 4, -4, 4, 64 * 4)
+        self.assertEqual(model.refusal(store, older=[model.ActiveStore(older, 2)]), model.ACCEPTED)
+
+    def test_limit_past_either_end_of_the_space(self):
+        print("refusal: limits past the top and below the bottom of the 48-bit space")
+        top = Stream(1, LOAD, model.ADDRESS_MASK + 1 - 8 * 64 * 3, 8, 8, 64 * 3)
+        bottom = Stream(1, LOAD, 8 * (64 * 3 - 1), -8, 8, 64 * 3)
+        for load in (top, bottom):
+            direction = 1 if load.stride > 0 else -1
+            for group in range(3):
+                base = load.address(group * 64 + 63)
+                store = Stream(0, STORE, base, direction * 8, 8, 1)
+                with self.subTest(stride=load.stride, group=group):
+                    self.assertEqual(model.refusal(store, older=[model.ActiveLoad(load, 0)]), model.ACCEPTED)
 
 
 class Packing(unittest.TestCase):
