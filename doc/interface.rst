@@ -445,8 +445,8 @@ when one of these holds, and ``ERROR`` is set with ``CODE``:
      - The stream is busy.
      - Core domain
    * - 6
-     - A store stream that overlaps an older active load stream too far
-       ahead (see Ordering).
+     - A store stream that overlaps an older active stream and runs ahead
+       of it or faster than it (see Ordering).
      - Core domain
    * - 7
      - The core is in reset.
@@ -502,15 +502,63 @@ Requests of streams that do not overlap are issued in any order. A group
 waits only on older streams, so an older stream never waits for a younger
 one inside the unit.
 
-A store stream may take its data from a load stream through the lanes, as
-in an in-place update or ``y = f(x)`` over overlapping arrays. The unit
-refuses (CODE 6) a store start whose range overlaps the unread range of an
-older active load stream when the store's base lies more than 4 groups
-(``256 * |stride|`` bytes of the load stream) ahead of the load stream's
-next unread group, in the load's direction. Closer overlaps always finish,
-because every stream can always take four load slots and one store slot,
-whatever the other streams hold. A copy to a lower address, an in-place
-update and a copy up to 4 groups higher are therefore always accepted.
+A store stream can take its data from load streams through the lanes, as
+in an in-place update or ``y = f(x)`` over overlapping arrays. You must feed
+a store only from load streams that are older than it, or from a younger
+load stream that overlaps no store stream active at its start. A younger
+load that overlaps an older store cannot read those bytes before the store
+has written them, so a store fed from it can deadlock whatever the unit
+does.
+
+The unit refuses a store start with CODE 6 when the store's byte range
+overlaps the footprint of an older active stream and one of these holds:
+
+- The older stream is a load of stride 0.
+- Both strides have the same sign and the store's stride is larger in
+  magnitude.
+- The older stream is a load, and the store's base lies more than 4 groups
+  (``256 * |stride|`` bytes of the load) past the first element of the
+  load's next untaken group, in the load's direction.
+- The older stream is a store, and the new store's base lies past the first
+  element of the older store's next unwritten group, in the older store's
+  direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - Footprint
+     - The bytes of a stream from its next unread group (load) or next
+       unwritten group (store) to its end.
+   * - Next unread group
+     - The load's first group whose lines have not all been taken at the
+       read port.
+   * - Next untaken group
+     - The load's first group of which some lane has not yet taken every
+       word.
+   * - Next unwritten group
+     - The store's first group whose writes have not all been
+       acknowledged. A group of a unit-stride store can share its
+       range-tag entry with up to seven neighbours, and then leaves the
+       footprint together with the last of them.
+
+The unit reads these groups while it handles the start in the core, so a
+start close to a limit can go either way while the older stream moves. A
+limit that falls past either end of the address space leaves nothing
+ahead of it.
+
+An accepted store finishes when each lane gives it words in order, made
+from load words that the lane takes in order, and holds back a load's words
+for want of room in the store only after it has taken at least as many of
+that load's elements since the store started as it has given the store.
+Where a lane makes two stores in step, it gives the younger one no more
+words since its start than the older one. A lane that turns one load word
+into one word of each store, as in ``y = f(x)`` and ``z = g(x)``, meets both
+conditions.
+A load's next untaken group never lies behind its base, so a copy of a
+load with its own stride that lies behind it, in place, or up to 4 groups
+past its base in its direction is always accepted against that load.
 
 Within one stream, groups are issued, released and written in order. The
 elements of a load stream with stride 0 all read the same bytes.

@@ -239,11 +239,41 @@ Three rules keep them from deadlocking:
   streams. Reserving only for running streams deadlocks when a stream
   starts after another has taken every slot and the lanes want the new
   one first (found by the pipeline model).
-- A store stream that overlaps an older active load stream's unread range
-  more than 4 groups ahead is refused. Closer overlaps finish: the load
-  stream can always read four groups ahead of the lanes, and the store
-  stream can always buffer one group, so the store's oldest waiting group
-  never needs a load group further ahead than that.
+- A store stream that could wait on an older stream which the lanes feed
+  only as fast as the store takes words is refused (CODE 6, with the rule
+  in the interface specification).
+
+The third rule rests on the reserves. Take a store S whose only buffered
+group is its group j, full and waiting. For an older load O, the lanes have
+made S's groups 0 to j, so they stand at least j + 1 groups past O's next
+untaken group c at S's start, and O can read up to its group c + j + 4.
+With S's base at most 4 groups past group c and S's stride no larger than
+O's in the same direction, group j ends within O's group c + j + 4, so it
+is clear. With opposite directions, group 0 reaches farthest into O. A
+faster store overtakes the load after enough groups, and a load of stride 0
+holds its bytes to its end, so both are refused.
+
+For an older store O made in step with S, S's group j is made together with
+O's group k + j or a later one, where k is O's next unwritten group at S's
+start. With S's base at or behind O's group k and S's stride no larger,
+group j overlaps only O's groups up to k + j, which already hold their data
+and leave without the lanes. Without the store rule, two stores from one
+load with the younger 7 groups ahead of the older deadlock: the older one
+takes 13 slots, the younger one gets its reserve slot, and its group 0
+waits for the older one's group 7, which the lanes can make only with room
+in the younger one.
+
+The load's place is counted from the lanes, not from the read port. A load
+that has read 51 groups ahead of lanes that hold its words for two stores
+lets both start 4 and 3 groups past its next unread group. Their first
+groups then need the load to have read its groups 55 and 54, while the
+lanes, which need the younger store's second slot, free only group 0. The
+range-tag table counts for each load the groups that have left its
+footprint but not yet every lane, and the start check steps the load's
+point back by that many groups on its adder.
+
+Every case above needs only one store slot per stream number, which the
+reserve keeps.
 
 The two Murphi models check these rules (see Verification).
 
