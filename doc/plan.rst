@@ -910,11 +910,54 @@ reason from a report, a review or a failing test, and its commit names
 that reason. Coverage of lines and branches (at least 90%) is checked at
 every landing, with no exclusion.
 
-One change has been made since, in commit e0235b8, the last change to
-``rtl/``. The top's whole run S6 passed setup at SS by only 0.9 ps, and
+Two changes have been made since. The first, in commit e0235b8, followed
+the top's whole run S6, which passed setup at SS by only 0.9 ps, while
 flat timing missed by 9.4 ps, on paths from ``u_stream_table.unit_up``
 into the stream cursors' ``count``. The stream cursor and the read path
 now work out the next run for every stride class in parallel and select
 by class last. No port, register or latency changed. The old and new
 modules were proven equal over matched registers with Yosys, and the
 testbench, coverage and mutant checks pass on the new RTL.
+
+The second mends seven faults that the testbench found at the ports of
+release 1.1 (commit 5e0118e). Each has a test that failed on that RTL and
+passes now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Fault
+     - Change
+   * - ``long_strides``
+     - A stride of -64 was taken as short, so eight elements shared each
+       request and the lanes got wrong bytes.
+     - The stream table takes a stride as short only from -63 to 63.
+   * - ``ahb_reset_start``
+     - An AHB reset while the core handled a start gave the next start the
+       first one's answer.
+     - Both halves of the command crossing are reset by the core reset
+       alone.
+   * - ``core_reset_short``
+     - After a short core reset with a slow ``hclk``, a lost start or an
+       aborted stream ran again.
+     - The core half leaves reset with the acknowledge high and waits for
+       the request to fall.
+   * - ``busy_in_reset``
+     - ``BUSY`` read 1 during a core reset.
+     - ``BUSY`` is gated by the core reset as a whole.
+   * - ``plain_writes``
+     - Writes to ``CONTROL`` and ``UNIT_STATUS`` that were neither a start
+       nor a clear were held, and ended with ERROR in a core reset.
+     - Such a write takes at most one wait state and ends OKAY.
+   * - ``chained_stores``
+     - Stores fed through the lanes from a load of stride 0, at a larger
+       stride, or ahead of an older store were accepted and deadlocked.
+     - CODE 6 covers older stores and loads of stride 0, compares strides,
+       and counts a load's distance from the lanes' place (see Ordering).
+   * - ``space_ends``
+     - Close stores near either end of the address space were refused,
+       because the limit lost its carry.
+     - The stream table's shared adder has 49 bits.
+
+The lane's RTL did not change, and its layout is the same.
