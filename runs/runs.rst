@@ -771,6 +771,16 @@ the SRAM macros' abstract, typical-only views are estimates.
      - 0
      - 6,309 hold buffers, 22.0% SLVT
      - `paths under 20 ps <2026-12-23-paths-under-20.rst>`_
+   * - top T25
+     - f117d98
+     - finish, sign-off slack check alone, on the repaired RTL
+     - -3.4
+     - -8.3
+     - +8.5 (FF)
+     - 6 edges one track over
+     - 0
+     - 84,362 um², 60%
+     - `repaired RTL <2026-12-23-repaired-rtl-layout.rst>`_
    * - lane E4
      - 0d25281
      - kit ECO of L3, sign-off slack check alone

@@ -1,6 +1,6 @@
 # waal-vlsu
 
-Version 1.1
+Version 1.1, with RTL repairs that are not yet laid out
 
 The chained vector load-store unit of a vector core, on ASAP7 at 900 MHz.
 It sits between one L2 slice and the core's eight arithmetic lanes and moves
@@ -24,6 +24,19 @@ banned cell, outlines, pins and macro placements as frozen, scan shift
 through every chain, the four-state reset check, flat timing, size and
 the SLVT share. `make handoff` wrote both designs with one manifest (see
 [doc/integration.rst](doc/integration.rst)).
+
+The RTL of this commit is 1.1's with seven faults at the ports mended
+(design plan, RTL freeze): a stride of -64, the command crossing under
+either reset, `BUSY` in a core reset, plain writes to `CONTROL` and
+`UNIT_STATUS`, stores fed through the lanes that deadlocked (CODE 6 now
+covers them), and CODE 6 near the ends of the address space. The
+testbench has a test for each, and [doc/interface.rst](doc/interface.rst)
+states the repaired behaviour. The repaired top has been laid out once
+(run T25), and it misses setup at SS by 3.4 ps on four chaining inputs
+(run record "Top layout of the repaired RTL"). Until the repaired design
+passes sign-off, the figures below and the hand-off built by
+`make signoff` at this commit are not signed off: the signed-off design is
+1.1 at commit 5e0118e.
 
 Release 1.1 keeps 1.0's RTL, testbench, outlines and pins, and gives the
 block real setup margin: at least 20 ps at SS in the frozen design at both
@@ -108,7 +121,8 @@ runs/2026-12-23-chaining-hold.rst, runs/2026-12-23-paths-under-20.rst and
 runs/2026-12-23-release-R4.rst and runs/2026-12-23-release-R5.rst. Those of 1.0 are the closure of the frozen
 top (runs/2026-12-21-top-closure.rst), its ECO
 (runs/2026-12-21-kit-eco.rst) and its release runs
-(runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst).
+(runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst). The layout of the
+repaired RTL is recorded in runs/2026-12-23-repaired-rtl-layout.rst.
 
 ## Documents
 
@@ -199,6 +213,15 @@ minutes.
 `signoff/pending` is empty: no row of any kind is open. These items are
 open in the project's own view:
 
+- The repaired RTL has no signed-off layout. Its top (T25) misses setup
+  at SS by 3.4 ps on `chn_ld_ready` bits 4, 7, 12 and 15, because the
+  port budgets' reference register now arrives 26 ps later against the
+  lanes' clocks. The kit-update ECO, the whole sign-off runs of both
+  designs at both levels and `make signoff` are still to be run on it.
+- CODE 6 refuses a store whose base lies ahead of an older overlapping
+  store's next unwritten group even when the two are fed independently
+  and could not deadlock, because the unit cannot tell how the lanes feed
+  them.
 - The router's extraction gives about 12% more wire capacitance than the
   extraction that sign-off runs with the same rules, and none of its
   settings changes that. The router therefore reads setup at SS up to
