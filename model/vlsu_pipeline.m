@@ -5,29 +5,41 @@
 -- not modelled, so the cycle counts are shorter than the real ones. The store
 -- drain goes straight to the write port, which always takes it. Every group is
 -- one line and one word per lane, so short groups, bank conflicts and lanes
--- that finish a load group at different times do not occur. Only two streams
--- run, so a slot reservation is checked against one other stream. The
--- release latency figures, reset, the AHB side and the scoreboard SRAM
--- schedule are not modelled.
+-- that finish a load group at different times do not occur. A group covers a
+-- run of memory cells given by its stream's base and span (cells per group,
+-- 0 for stride 0), and every stride is positive. Three stream numbers stand
+-- for the four, and stream numbers start in order. The release latency
+-- figures, reset, the AHB side and the scoreboard SRAM schedule are not
+-- modelled.
 
 const
-  STREAMS: 2;
+  STREAMS: 3;
   LANES: 2;
-  GROUPS: 4;
-  LINES: 6;
-  LOAD_SLOTS: 2;
-  STORE_SLOTS: 2;
+  GROUPS: 7;
+  CELLS: 15;
+  SPAN_MAX: 2;
+  LOAD_SLOTS: 3;
+  STORE_SLOTS: 4;
   TAG_ENTRIES: 2;
-  MERGE_LINES: 2;
+  MERGE_GROUPS: 2;
   RELEASE_WINDOW: 1;
   LOAD_RESERVE: 1;
+
+  -- store words that a lane holds for one store before it stops taking the load words they come from
+  HOLD_WORDS: 2;
 
   -- keep the reservations for every other stream number, started or not;
   -- false replays the finding with reservations for active streams only
   RESERVE_IDLE_STREAMS: true;
 
   -- refuse a store start more than this many groups ahead of an older load
-  AHEAD_LIMIT: LOAD_SLOTS / 2;
+  AHEAD_LIMIT: LOAD_RESERVE;
+
+  -- refusal clauses of CODE 6 beyond the distance to a load; false replays
+  -- the deadlock that each one removes
+  REFUSE_STRIDE_ZERO: true;
+  REFUSE_WIDER_STORE: true;
+  CHECK_OLDER_STORES: true;
 
   -- planted fault: 0 none, 1 no pending-range check, 2 no load slot
   -- reservation, 3 release without the all-lanes-hold vector
@@ -44,7 +56,9 @@ type
   lane_t: 0..LANES - 1;
   group_t: 0..GROUPS - 1;
   group_count_t: 0..GROUPS;
-  line_t: 0..LINES - 1;
+  cell_t: 0..CELLS - 1;
+  span_t: 0..SPAN_MAX;
+  span_index_t: 0..SPAN_MAX - 1;
   value_t: 0..VALUES;
   load_slot_t: 0..LOAD_SLOTS - 1;
   store_slot_t: 0..STORE_SLOTS - 1;
@@ -58,11 +72,12 @@ type
   write_count_t: 0..WRITES;
   kind_t: enum { LOAD, STORE };
 
-  -- how the lanes produce a store stream or consume a load stream
+  -- how the lanes consume a load stream or produce a store stream
   use_t: enum { FREE, FEEDS, REDUCED, PAIRED, AFTER };
 
-  scenario_t: enum { IN_PLACE, BELOW, COPY_UP, COPY_FAR, REDUCTION, TWO_STORES, TWO_LOADS,
-                     STORE_THEN_LOAD, LOAD_THEN_STORE, LOADS_REVERSED, STORES_REVERSED };
+  scenario_t: enum { IN_PLACE, BELOW, COPY_UP, COPY_FAR, HALF_STRIDE, REDUCTION, TWO_STORES, TWO_LOADS,
+                     STORE_THEN_LOAD, LOAD_THEN_STORE, LOADS_REVERSED, STORES_REVERSED,
+                     STORE_BEHIND_STORE, STRIDE_ZERO, WIDER_STORE, STORE_AHEAD_OF_STORE };
 
   -- load: WAIT ALLOC TABLE ARRIVED HELD RELEASED DONE
   -- store: WAIT ALLOC HELD TABLE DRAINED DONE
@@ -76,7 +91,8 @@ type
 
   stream_r: record
     kind: kind_t;
-    base: line_t;
+    base: cell_t;
+    span: span_t;
     groups: 1..GROUPS;
     use: use_t;
     partner: stream_or_none_t;
@@ -86,15 +102,15 @@ type
     older: array[stream_t] of boolean;
     group: array[group_t] of group_r;
     released: window_t;
-    expect: array[group_t] of value_t;
+    expect: array[group_t] of array[span_index_t] of value_t;
   end;
 
   entry_r: record
     valid: boolean;
     stream: stream_t;
-    first: line_t;
-    last: line_t;
-    count: 0..MERGE_LINES;
+    first: cell_t;
+    last: cell_t;
+    count: 0..MERGE_GROUPS;
   end;
 
   event_r: record
@@ -125,11 +141,13 @@ type
 
 var
   scenario: scenario_t;
-  memory: array[line_t] of value_t;
-  reference: array[line_t] of value_t;
+  memory: array[cell_t] of value_t;
+  reference: array[cell_t] of value_t;
   stream: array[stream_t] of stream_r;
   load_owner: array[load_slot_t] of stream_or_none_t;
   store_owner: array[store_slot_t] of stream_or_none_t;
+  store_turn: stream_t;
+  read_turn: stream_t;
   entry: array[entry_t] of entry_r;
   youngest: array[stream_t] of entry_or_none_t;
 
@@ -149,13 +167,17 @@ var
 
 -- Scenario set-up
 
-procedure set_stream(s: stream_t; k: kind_t; b: line_t; n: 1..GROUPS; u: use_t; p: stream_or_none_t);
+procedure set_stream(s: stream_t; k: kind_t; b: cell_t; p: span_t; n: 1..GROUPS; u: use_t; partner: stream_or_none_t);
 begin
   stream[s].kind := k;
   stream[s].base := b;
+  stream[s].span := p;
   stream[s].groups := n;
   stream[s].use := u;
-  stream[s].partner := p;
+  stream[s].partner := partner;
+  if u = FREE then
+    undefine stream[s].partner;
+  end;
   stream[s].started := false;
   stream[s].active := false;
   stream[s].refused := false;
@@ -171,11 +193,44 @@ begin
   end;
 end;
 
--- Geometry and age
-
-function line_of(s: stream_t; g: group_t): line_t;
+-- A stream number that the scenario leaves idle
+procedure set_idle(s: stream_t);
 begin
-  return stream[s].base + g;
+  set_stream(s, LOAD, 0, 1, 1, FREE, NONE);
+  undefine stream[s].kind;
+  undefine stream[s].base;
+  undefine stream[s].span;
+  undefine stream[s].groups;
+  undefine stream[s].use;
+  stream[s].started := true;
+  for g: group_t do
+    stream[s].group[g].state := G_DONE;
+  end;
+end;
+
+-- Geometry
+
+function first_cell(s: stream_t; g: group_t): cell_t;
+begin
+  return stream[s].base + g * stream[s].span;
+end;
+
+function last_cell(s: stream_t; g: group_t): cell_t;
+begin
+  if stream[s].span = 0 then
+    return stream[s].base;
+  end;
+  return stream[s].base + (g + 1) * stream[s].span - 1;
+end;
+
+function stream_last(s: stream_t): cell_t;
+begin
+  return last_cell(s, stream[s].groups - 1);
+end;
+
+function crosses(s: stream_t; g: group_t; first: cell_t; last: cell_t): boolean;
+begin
+  return first_cell(s, g) <= last & first <= last_cell(s, g);
 end;
 
 function token(s: stream_t; g: group_t): value_t;
@@ -185,21 +240,7 @@ end;
 
 function is_group(s: stream_t; g: group_t): boolean;
 begin
-  return g < stream[s].groups;
-end;
-
-function older_first(s: stream_t; t: stream_t): boolean;
-begin
-  return stream[t].older[s] | (!stream[s].older[t] & s < t);
-end;
-
--- The stream of rank i in program order
-function by_age(i: stream_t): stream_t;
-begin
-  if older_first(0, 1) = (i = 0) then
-    return 0;
-  end;
-  return 1;
+  return !isundefined(stream[s].groups) & g < stream[s].groups;
 end;
 
 function both_loads(s: stream_t; t: stream_t): boolean;
@@ -225,19 +266,25 @@ begin
 end;
 
 function blocked(s: stream_t; g: group_t): boolean;
-var a: line_t;
+var first: cell_t;
+var last: cell_t;
 begin
-  a := line_of(s, g);
+  first := first_cell(s, g);
+  last := last_cell(s, g);
   for t: stream_t do
     if t != s & stream[t].active & stream[s].older[t] & !both_loads(s, t) then
       for h: group_t do
-        if pending(t, h) & line_of(t, h) = a then
-          return true;
+        if pending(t, h) then
+          if crosses(t, h, first, last) then
+            return true;
+          end;
         end;
       end;
       for e: entry_t do
-        if entry[e].valid & entry[e].stream = t & entry[e].first <= a & a <= entry[e].last then
-          return true;
+        if entry[e].valid then
+          if entry[e].stream = t & entry[e].first <= last & first <= entry[e].last then
+            return true;
+          end;
         end;
       end;
     end;
@@ -253,8 +300,7 @@ begin
     return false;
   end;
   e := youngest[s];
-  return entry[e].valid & entry[e].last + 1 = line_of(s, g) &
-         entry[e].last - entry[e].first + 1 < MERGE_LINES;
+  return entry[e].last + 1 = first_cell(s, g) & entry[e].count < MERGE_GROUPS;
 end;
 
 function free_entry(): entry_or_none_t;
@@ -277,14 +323,14 @@ var e: entry_t;
 begin
   if can_merge(s, g) then
     e := youngest[s];
-    entry[e].last := line_of(s, g);
+    entry[e].last := last_cell(s, g);
     entry[e].count := entry[e].count + 1;
   else
     e := free_entry();
     entry[e].valid := true;
     entry[e].stream := s;
-    entry[e].first := line_of(s, g);
-    entry[e].last := line_of(s, g);
+    entry[e].first := first_cell(s, g);
+    entry[e].last := last_cell(s, g);
     entry[e].count := 1;
     youngest[s] := e;
   end;
@@ -302,7 +348,6 @@ begin
     undefine entry[e].stream;
     undefine entry[e].first;
     undefine entry[e].last;
-    entry[e].count := 0;
     if youngest[s] = e then
       youngest[s] := TAG_ENTRIES;
     end;
@@ -331,14 +376,29 @@ begin
   return true;
 end;
 
--- Slot pools with a reservation for each other active stream of the kind that holds none
+-- The first group of a stream that has not yet entered the table
+function next_to_enter(t: stream_t): group_count_t;
+begin
+  for h: group_t do
+    if is_group(t, h) then
+      switch stream[t].group[h].state
+      case G_WAIT, G_ALLOC:
+        return h;
+      case G_HELD:
+        if stream[t].kind = STORE then
+          return h;
+        end;
+      end;
+    end;
+  end;
+  return GROUPS;
+end;
+
+-- Slot pools with a reservation for each other stream number that holds too few
 
 function reserves(t: stream_t; k: kind_t): boolean;
 begin
-  if stream[t].active then
-    return stream[t].kind = k;
-  end;
-  return RESERVE_IDLE_STREAMS;
+  return RESERVE_IDLE_STREAMS | (stream[t].active & stream[t].kind = k);
 end;
 
 function load_held(t: stream_t): 0..LOAD_SLOTS;
@@ -440,9 +500,20 @@ end;
 
 function lane_may_take(l: lane_t; s: stream_t): boolean;
 var t: stream_t;
+var k: group_count_t;
 begin
   if !stream[s].active | stream[s].kind != LOAD | !lane[l].release[s].valid then
     return false;
+  end;
+
+  -- the lane turns word k into word k of every store fed from this load, started or not
+  k := lane[l].taken[s];
+  for x: stream_t do
+    if is_group(x, 0) & stream[x].kind = STORE & stream[x].use = FEEDS & !stream[x].refused then
+      if stream[x].partner = s & k < stream[x].groups & k >= lane[l].given[x] + HOLD_WORDS then
+        return false;
+      end;
+    end;
   end;
   if stream[s].use = FREE then
     return true;
@@ -454,10 +525,7 @@ begin
     return lane[l].taken[t] = stream[t].groups;
   end;
   if !stream[t].active then
-    return !(stream[t].use = PAIRED & !stream[t].started);
-  end;
-  if stream[s].use = FEEDS then
-    return lane[l].taken[s] <= lane[l].given[t];
+    return stream[t].started;
   end;
   return lane[l].taken[s] <= lane[l].taken[t];
 end;
@@ -483,25 +551,74 @@ begin
   end;
 end;
 
--- Start of a stream: ages, the program-order reference, and the refusal of a store too far ahead
+-- Streams that a lane could serve on its load and store ports; a preference only matters with two
+function lane_choices(l: lane_t): 0..STREAMS;
+var loads: 0..STREAMS;
+var stores: 0..STREAMS;
+begin
+  loads := 0;
+  stores := 0;
+  for s: stream_t do
+    if lane[l].release[s].valid then
+      loads := loads + 1;
+    end;
+    if lane[l].store_ready[s] then
+      stores := stores + 1;
+    end;
+  end;
+  if loads > stores then
+    return loads;
+  end;
+  return stores;
+end;
+
+-- Start of a stream: ages, the program-order reference, and CODE 6
+
+-- Refusal of a store start against an older load's unread range
+function refused_by_load(s: stream_t; t: stream_t): boolean;
+var next: group_count_t;
+begin
+  next := next_to_enter(t);
+  if next = GROUPS then
+    return false;
+  end;
+  if stream[s].base > stream_last(t) | stream_last(s) < first_cell(t, next) then
+    return false;
+  end;
+  if stream[t].span = 0 then
+    return REFUSE_STRIDE_ZERO;
+  end;
+  if stream[s].span > stream[t].span & REFUSE_WIDER_STORE then
+    return true;
+  end;
+  return stream[s].base > first_cell(t, next) + AHEAD_LIMIT * stream[t].span;
+end;
+
+-- Refusal against an older store's groups that have not yet entered the table
+function refused_by_store(s: stream_t; t: stream_t): boolean;
+var next: group_count_t;
+begin
+  next := next_to_enter(t);
+  if !CHECK_OLDER_STORES | next = GROUPS then
+    return false;
+  end;
+  if stream[s].base > stream_last(t) | stream_last(s) < first_cell(t, next) then
+    return false;
+  end;
+  return stream[s].span > stream[t].span | stream[s].base > first_cell(t, next);
+end;
 
 procedure start_stream(s: stream_t);
-var next: group_count_t;
-var b: line_t;
 begin
   stream[s].started := true;
-  b := stream[s].base;
-  for t: stream_t do
-    if t != s & stream[t].active & stream[t].kind = LOAD & stream[s].kind = STORE & FAULT != 4 then
-      next := GROUPS;
-      for h: group_t do
-        if next = GROUPS & is_group(t, h) & (stream[t].group[h].state = G_WAIT | stream[t].group[h].state = G_ALLOC) then
-          next := h;
-        end;
-      end;
-      if next < stream[t].groups then
-        if b + stream[s].groups - 1 >= line_of(t, next) & b <= line_of(t, stream[t].groups - 1) &
-           b > line_of(t, next) + AHEAD_LIMIT then
+  if stream[s].kind = STORE then
+    for t: stream_t do
+      if t != s & stream[t].active then
+        if stream[t].kind = LOAD then
+          if refused_by_load(s, t) then
+            stream[s].refused := true;
+          end;
+        elsif refused_by_store(s, t) then
           stream[s].refused := true;
         end;
       end;
@@ -518,10 +635,14 @@ begin
   end;
   for g: group_t do
     if is_group(s, g) then
-      if stream[s].kind = LOAD then
-        stream[s].expect[g] := reference[line_of(s, g)];
-      else
-        reference[line_of(s, g)] := token(s, g);
+      for i: span_index_t do
+        if first_cell(s, g) + i <= last_cell(s, g) then
+          if stream[s].kind = LOAD then
+            stream[s].expect[g][i] := reference[first_cell(s, g) + i];
+          else
+            reference[first_cell(s, g) + i] := token(s, g);
+          end;
+        end;
       end;
     end;
   end;
@@ -576,51 +697,66 @@ ruleset sc: scenario_t do
   startstate "scenario"
   begin
     scenario := sc;
-    for a: line_t do
+    for a: cell_t do
       memory[a] := 0;
       reference[a] := 0;
     end;
+    for s: stream_t do
+      set_idle(s);
+    end;
 
+    -- stream numbers start in order, so a lower number is the older stream
     switch sc
     case IN_PLACE:
-      set_stream(0, LOAD, 0, GROUPS, FEEDS, 1);
-      set_stream(1, STORE, 0, GROUPS, FEEDS, 0);
+      set_stream(0, LOAD, 0, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 0, 1, 4, FEEDS, 0);
     case BELOW:
-      set_stream(0, LOAD, 1, GROUPS, FEEDS, 1);
-      set_stream(1, STORE, 0, GROUPS, FEEDS, 0);
+      set_stream(0, LOAD, 1, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 0, 1, 4, FEEDS, 0);
     case COPY_UP:
-      set_stream(0, LOAD, 0, GROUPS, FEEDS, 1);
-      set_stream(1, STORE, 1, GROUPS, FEEDS, 0);
+      set_stream(0, LOAD, 0, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 1, 1, 4, FEEDS, 0);
     case COPY_FAR:
-      set_stream(0, LOAD, 0, GROUPS, FEEDS, 1);
-      set_stream(1, STORE, 2, GROUPS, FEEDS, 0);
+      set_stream(0, LOAD, 0, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 2, 1, 4, FEEDS, 0);
+    case HALF_STRIDE:
+      set_stream(0, LOAD, 0, 2, 3, FREE, NONE);
+      set_stream(1, STORE, 2, 1, 3, FEEDS, 0);
     case REDUCTION:
-      set_stream(0, STORE, GROUPS, 1, REDUCED, 1);
-      set_stream(1, LOAD, 0, GROUPS, FREE, NONE);
+      set_stream(0, STORE, 4, 1, 1, REDUCED, 1);
+      set_stream(1, LOAD, 0, 1, 4, FREE, NONE);
     case TWO_STORES:
-      set_stream(0, STORE, 0, GROUPS, FREE, NONE);
-      set_stream(1, STORE, 1, GROUPS, FREE, NONE);
+      set_stream(0, STORE, 0, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 1, 1, 4, FREE, NONE);
     case TWO_LOADS:
-      set_stream(0, LOAD, 0, GROUPS, PAIRED, 1);
-      set_stream(1, LOAD, 1, GROUPS, PAIRED, 0);
+      set_stream(0, LOAD, 0, 1, 4, PAIRED, 1);
+      set_stream(1, LOAD, 1, 1, 4, PAIRED, 0);
     case STORE_THEN_LOAD:
-      set_stream(0, STORE, 0, GROUPS, FREE, NONE);
-      set_stream(1, LOAD, 1, GROUPS, FREE, NONE);
+      set_stream(0, STORE, 0, 1, 4, FREE, NONE);
+      set_stream(1, LOAD, 1, 1, 4, FREE, NONE);
     case LOAD_THEN_STORE:
-      set_stream(0, LOAD, 1, GROUPS, FREE, NONE);
-      set_stream(1, STORE, 0, GROUPS, FREE, NONE);
+      set_stream(0, LOAD, 1, 1, 4, FREE, NONE);
+      set_stream(1, STORE, 0, 1, 4, FREE, NONE);
     case LOADS_REVERSED:
-      set_stream(0, LOAD, 0, GROUPS, AFTER, 1);
-      set_stream(1, LOAD, 1, GROUPS, FREE, NONE);
+      set_stream(0, LOAD, 0, 1, 4, AFTER, 1);
+      set_stream(1, LOAD, 1, 1, 4, FREE, NONE);
     case STORES_REVERSED:
-      set_stream(0, STORE, 0, GROUPS, AFTER, 1);
-      set_stream(1, STORE, GROUPS, 2, FREE, NONE);
-    end;
-    if stream[0].use = FREE then
-      undefine stream[0].partner;
-    end;
-    if stream[1].use = FREE then
-      undefine stream[1].partner;
+      set_stream(0, STORE, 0, 1, 4, AFTER, 1);
+      set_stream(1, STORE, 4, 1, 2, FREE, NONE);
+    case STORE_BEHIND_STORE:
+      set_stream(0, LOAD, 0, 1, 5, FREE, NONE);
+      set_stream(1, STORE, 4, 1, 2, FEEDS, 0);
+      set_stream(2, STORE, 4, 1, 4, FEEDS, 0);
+    case STRIDE_ZERO:
+      set_stream(0, LOAD, 0, 0, 6, FREE, NONE);
+      set_stream(1, STORE, 0, 1, 5, FEEDS, 0);
+    case WIDER_STORE:
+      set_stream(0, LOAD, 0, 1, 7, FREE, NONE);
+      set_stream(1, STORE, 3, 2, 6, FEEDS, 0);
+    case STORE_AHEAD_OF_STORE:
+      set_stream(0, LOAD, 3, 1, 5, FREE, NONE);
+      set_stream(1, STORE, 0, 1, 5, FEEDS, 0);
+      set_stream(2, STORE, 4, 1, 4, FEEDS, 0);
     end;
 
     for q: load_slot_t do
@@ -637,6 +773,8 @@ ruleset sc: scenario_t do
         store_hold[q][l] := false;
       end;
     end;
+    store_turn := 0;
+    read_turn := 0;
     for e: entry_t do
       entry[e].valid := false;
       undefine entry[e].stream;
@@ -667,35 +805,18 @@ ruleset sc: scenario_t do
       clear_event(lane[l].store_done);
     end;
 
-    -- the first stream starts at once, the second in any later cycle
+    -- the first stream starts at once, the others in any later cycles
     start_stream(0);
   end;
 end;
 
 -- Choices made at one edge, all from the registers before it
 
-function select_load(): stream_or_none_t;
-var s: stream_t;
-var g: group_count_t;
+function next_to_start(): stream_or_none_t;
 begin
-  for i: stream_t do
-    s := by_age(i);
-    if stream[s].active & stream[s].kind = LOAD & stream[s].released < RELEASE_WINDOW then
-      g := GROUPS;
-      for h: group_t do
-        if g = GROUPS & is_group(s, h) & stream[s].group[h].state != G_DONE & stream[s].group[h].state != G_RELEASED then
-          g := h;
-        end;
-      end;
-      if g < GROUPS then
-        if stream[s].group[g].state = G_HELD then
-          if load_hold[stream[s].group[g].slot] then
-            return s;
-          end;
-        elsif FAULT = 3 & stream[s].group[g].state != G_WAIT & stream[s].group[g].state != G_ALLOC then
-          return s;
-        end;
-      end;
+  for s: stream_t do
+    if !stream[s].started then
+      return s;
     end;
   end;
   return NONE;
@@ -709,6 +830,26 @@ begin
     end;
   end;
   return GROUPS;
+end;
+
+function select_load(): stream_or_none_t;
+var g: group_count_t;
+begin
+  for s: stream_t do
+    if stream[s].active & stream[s].kind = LOAD & stream[s].released < RELEASE_WINDOW then
+      g := next_unreleased(s);
+      if g < GROUPS then
+        if stream[s].group[g].state = G_HELD then
+          if load_hold[stream[s].group[g].slot] then
+            return s;
+          end;
+        elsif FAULT = 3 & stream[s].group[g].state != G_WAIT & stream[s].group[g].state != G_ALLOC then
+          return s;
+        end;
+      end;
+    end;
+  end;
+  return NONE;
 end;
 
 function store_head(s: stream_t): group_count_t;
@@ -729,13 +870,11 @@ begin
 end;
 
 function drain_stream(): stream_or_none_t;
-var s: stream_t;
 begin
   if write_count = WRITES then
     return NONE;
   end;
-  for i: stream_t do
-    s := by_age(i);
+  for s: stream_t do
     if stream[s].active & stream[s].kind = STORE & first_in(s, G_TABLE) < GROUPS then
       return s;
     end;
@@ -743,13 +882,12 @@ begin
   return NONE;
 end;
 
-function alloc_stream(k: kind_t): stream_or_none_t;
-var s: stream_t;
+-- Load slots go to the oldest stream, store slots turn by turn
+function load_alloc_stream(): stream_or_none_t;
 begin
-  for i: stream_t do
-    s := by_age(i);
-    if stream[s].active & stream[s].kind = k & first_in(s, G_WAIT) < GROUPS then
-      if k = LOAD & load_slot_for(s) < LOAD_SLOTS | k = STORE & store_slot_for(s) < STORE_SLOTS then
+  for s: stream_t do
+    if stream[s].active & stream[s].kind = LOAD & first_in(s, G_WAIT) < GROUPS then
+      if load_slot_for(s) < LOAD_SLOTS then
         return s;
       end;
     end;
@@ -757,26 +895,54 @@ begin
   return NONE;
 end;
 
--- One clock edge. Inputs: the stream whose read response returns, the write
--- that is acknowledged, each lane's stall (0) or stream preference, the start
--- of the second stream, and the stream that the read arbiter serves. Every
--- choice is made from the registers before the edge, so no update reaches
--- another unit in the same cycle.
+function store_alloc_stream(): stream_or_none_t;
+var s: stream_t;
+begin
+  for k: stream_t do
+    s := (store_turn + k) % STREAMS;
+    if stream[s].active & stream[s].kind = STORE & first_in(s, G_WAIT) < GROUPS then
+      if store_slot_for(s) < STORE_SLOTS then
+        return s;
+      end;
+    end;
+  end;
+  return NONE;
+end;
 
-ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start: boolean; pick: stream_t do
+-- The read port serves the load streams turn by turn
+function read_stream(): stream_or_none_t;
+var s: stream_t;
+begin
+  for k: stream_t do
+    s := (read_turn + k) % STREAMS;
+    if read_group(s) < GROUPS then
+      return s;
+    end;
+  end;
+  return NONE;
+end;
+
+-- One clock edge. Inputs: the stream whose read response returns, the write
+-- that is acknowledged, each lane's stall (0) or stream preference, and
+-- whether the next stream starts. Every choice is made from the registers
+-- before the edge, so no update reaches another unit in the same cycle.
+
+ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..STREAMS; go1: 0..STREAMS; start: boolean do
   rule "cycle"
     (response = NONE | read_count[response] > 0) &
     (ack = WRITES | ack < write_count) &
-    (!start | !stream[1].started) &
+    (!start | next_to_start() != NONE) &
     (LANES > 1 | go1 = 0) &
-    (read_group(pick) < GROUPS | (pick = 0 & read_group(1) = GROUPS))
+    (go0 <= 1 | lane_choices(0) > 1) &
+    (go1 <= 1 | lane_choices(LANES - 1) > 1)
   ==>
   var s: stream_t;
   var g: group_count_t;
   var q: slot_t;
-  var go: 0..2;
+  var go: 0..STREAMS;
   var all: boolean;
   var w: write_r;
+  var read_pick: stream_or_none_t;
   var read_target: group_count_t;
   var load_pick: stream_or_none_t;
   var store_pick: stream_or_none_t;
@@ -785,14 +951,17 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
   var old_arrived: event_r;
   var old_release: event_r;
   var old_store_alloc: event_r;
-  var old_store_hold: array[store_slot_t] of array[lane_t] of boolean;
   var old_lane: array[lane_t] of lane_r;
   var select: stream_or_none_t;
   begin
     -- decide
-    read_target := read_group(pick);
-    load_pick := alloc_stream(LOAD);
-    store_pick := alloc_stream(STORE);
+    read_pick := read_stream();
+    read_target := GROUPS;
+    if read_pick != NONE then
+      read_target := read_group(read_pick);
+    end;
+    load_pick := load_alloc_stream();
+    store_pick := store_alloc_stream();
     drain_pick := drain_stream();
     select := select_load();
     for r: stream_t do
@@ -801,13 +970,12 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
     old_arrived := arrived;
     old_release := release;
     old_store_alloc := store_alloc;
-    old_store_hold := store_hold;
     old_lane := lane;
     clear_event(arrived);
     clear_event(release);
     clear_event(store_alloc);
 
-    -- Store groups enter the table at their stream's head, then the read issue
+    -- store groups enter the table at their stream's head, then the read issue
     for r: stream_t do
       g := entering[r];
       if g < GROUPS then
@@ -818,17 +986,18 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
     if read_target < GROUPS then
-      s := pick;
+      s := read_pick;
       g := read_target;
       if can_enter(s, g) then
         enter_table(s, g);
         stream[s].group[g].state := G_TABLE;
         read_queue[s][read_count[s]].group := g;
         read_count[s] := read_count[s] + 1;
+        read_turn := (s + 1) % STREAMS;
       end;
     end;
 
-    -- Allocate one load and one store slot, oldest stream first
+    -- allocate one load slot and one store slot
     if load_pick != NONE then
       s := load_pick;
       g := first_in(s, G_WAIT);
@@ -845,9 +1014,10 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       stream[s].group[g].slot := LOAD_SLOTS + q;
       stream[s].group[g].state := G_ALLOC;
       set_event(store_alloc, s, LOAD_SLOTS + q);
+      store_turn := (s + 1) % STREAMS;
     end;
 
-    -- Drain one line, oldest stream first; the memory takes it at once
+    -- drain one line, oldest stream first; the memory takes it at once
     if drain_pick != NONE then
       s := drain_pick;
       g := first_in(s, G_TABLE);
@@ -857,7 +1027,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       write_count := write_count + 1;
     end;
 
-    -- Load select: the oldest held group that is next in its stream, within the release window
+    -- release the oldest held group that is next in its stream, within the release window
     if select != NONE then
       s := select;
       g := next_unreleased(s);
@@ -868,7 +1038,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       stream[s].released := stream[s].released + 1;
     end;
 
-    -- Read port: the stream's oldest request returns, read from memory now
+    -- read port: the stream's oldest request returns, read from memory now
     if response != NONE then
       s := response;
       g := read_queue[s][0].group;
@@ -880,7 +1050,11 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       undefine read_queue[s][read_count[s] - 1];
       read_count[s] := read_count[s] - 1;
       assert stream[s].group[g].state = G_TABLE | stream[s].group[g].state = G_RELEASED "read response for a group that is not in the table";
-      assert memory[line_of(s, g)] = stream[s].expect[g] "load data differs from program order";
+      for i: span_index_t do
+        if first_cell(s, g) + i <= last_cell(s, g) then
+          assert memory[first_cell(s, g) + i] = stream[s].expect[g][i] "load data differs from program order";
+        end;
+      end;
       if stream[s].group[g].state = G_TABLE then
         stream[s].group[g].state := G_ARRIVED;
       end;
@@ -888,7 +1062,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       set_event(arrived, s, stream[s].group[g].slot);
     end;
 
-    -- Lanes write the line; the all-lanes-hold vector is set with it
+    -- lanes write the line, and the all-lanes-hold vector is set with it
     if old_arrived.valid then
       s := old_arrived.stream;
       q := old_arrived.slot;
@@ -900,7 +1074,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
 
-    -- Write response: the memory performs the write now
+    -- write response: the memory performs the write now
     if ack < WRITES then
       w := writes[ack];
       for j: write_index_t do
@@ -913,7 +1087,11 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       s := w.stream;
       g := w.group;
       assert stream[s].group[g].state = G_DRAINED "write response for a group with no write";
-      memory[line_of(s, g)] := token(s, g);
+      for i: span_index_t do
+        if first_cell(s, g) + i <= last_cell(s, g) then
+          memory[first_cell(s, g) + i] := token(s, g);
+        end;
+      end;
       q := stream[s].group[g].slot;
       stream[s].group[g].state := G_DONE;
       undefine stream[s].group[g].slot;
@@ -927,7 +1105,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
 
-    -- Lanes store and chain under their program, from last edge's registers
+    -- lanes store and chain under their program, from last edge's registers
     for l: lane_t do
       clear_event(lane[l].load_free);
       clear_event(lane[l].store_done);
@@ -961,7 +1139,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
 
-    -- Release register and store allocation reach every lane
+    -- the release register and the store allocation reach every lane
     for l: lane_t do
       if old_release.valid then
         assert !lane[l].release[old_release.stream].valid "release queue of a lane overflows";
@@ -978,7 +1156,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
 
-    -- Free a load slot once every lane has chained its word
+    -- free a load slot once every lane has chained its word
     for l: lane_t do
       if old_lane[l].load_free.valid then
         q := old_lane[l].load_free.slot;
@@ -1006,7 +1184,7 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
       end;
     end;
 
-    -- Lanes' store words set the hold bits
+    -- the lanes' store words set the hold bits
     for l: lane_t do
       if old_lane[l].store_done.valid then
         q := old_lane[l].store_done.slot;
@@ -1025,36 +1203,67 @@ ruleset response: stream_or_none_t; ack: 0..WRITES; go0: 0..2; go1: 0..2; start:
     end;
 
     if start then
-      start_stream(1);
+      start_stream(next_to_start());
     end;
   end;
 end;
 
+-- Slot bookkeeping for the checks
+
+function groups_in_slots(s: stream_t): 0..GROUPS;
+var n: 0..GROUPS;
+begin
+  n := 0;
+  for g: group_t do
+    if !isundefined(stream[s].group[g].slot) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function holds_slot(s: stream_t; q: slot_t): boolean;
+begin
+  for g: group_t do
+    if !isundefined(stream[s].group[g].slot) then
+      if stream[s].group[g].slot = q then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function slots_in_use(s: stream_t): 0..LOAD_SLOTS + STORE_SLOTS;
+var n: 0..LOAD_SLOTS + STORE_SLOTS;
+begin
+  n := 0;
+  for q: load_slot_t do
+    if load_owner[q] = s & holds_slot(s, q) then
+      n := n + 1;
+    end;
+  end;
+  for q: store_slot_t do
+    if store_owner[q] = s & holds_slot(s, LOAD_SLOTS + q) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- Checks
 
-invariant "a load slot belongs to one group"
-  forall q: load_slot_t do
-    load_owner[q] != NONE ->
-      exists g: group_t do
-        is_group(load_owner[q], g) & !isundefined(stream[load_owner[q]].group[g].slot) &
-        stream[load_owner[q]].group[g].slot = q
-      end
-  end;
+invariant "a group's slot belongs to its stream"
+  forall s: stream_t do forall g: group_t do
+    !isundefined(stream[s].group[g].slot) ->
+      (stream[s].group[g].slot < LOAD_SLOTS & load_owner[stream[s].group[g].slot] = s) |
+      (stream[s].group[g].slot >= LOAD_SLOTS & store_owner[stream[s].group[g].slot - LOAD_SLOTS] = s)
+  end end;
 
-invariant "a store slot belongs to one group"
-  forall q: store_slot_t do
-    store_owner[q] != NONE ->
-      exists g: group_t do
-        is_group(store_owner[q], g) & !isundefined(stream[store_owner[q]].group[g].slot) &
-        stream[store_owner[q]].group[g].slot = LOAD_SLOTS + q
-      end
+invariant "every slot that a stream owns holds exactly one of its groups"
+  forall s: stream_t do
+    groups_in_slots(s) = load_held(s) + store_held(s) & slots_in_use(s) = load_held(s) + store_held(s)
   end;
-
-invariant "no two groups share a slot"
-  forall s: stream_t do forall g: group_t do forall t: stream_t do forall h: group_t do
-    (!(s = t & g = h) & !isundefined(stream[s].group[g].slot) & !isundefined(stream[t].group[h].slot)) ->
-      stream[s].group[g].slot != stream[t].group[h].slot
-  end end end end;
 
 invariant "entries of two streams overlap only when both load"
   forall e: entry_t do forall f: entry_t do
@@ -1068,7 +1277,7 @@ invariant "release window"
 
 invariant "memory holds the program-order result at the end"
   (forall s: stream_t do stream[s].started & !stream[s].active end) ->
-    forall a: line_t do memory[a] = reference[a] end;
+    forall a: cell_t do memory[a] = reference[a] end;
 
 liveness "every stream finishes"
   forall s: stream_t do stream[s].started & !stream[s].active end;
