@@ -81,9 +81,10 @@ Top (``vlsu``):
      - Per-stream registers, start checks, status. Sends starts and clears
        over the command crossing.
    * - Command crossing
-     - Four-phase request and acknowledge with the payload held. Each half
-       is reset by either reset. Status levels come back through
-       synchronizers.
+     - Four-phase request and acknowledge with the payload held. Both
+       halves are reset by the core reset alone, and the core half leaves
+       reset with the acknowledge high until it sees the request low.
+       Status levels come back through synchronizers.
    * - Stream table
      - Four streams: configuration, program-order age, busy, group and
        line position, pending range.
@@ -344,6 +345,8 @@ own.
 
 The core reset is synchronized in its own domain and then used
 synchronously, because no ASAP7 scan flop has an asynchronous reset.
+``clk`` must therefore give at least three rising edges while ``rst_n`` is
+low.
 ``hresetn`` is already synchronous to ``hclk`` (AHB-Lite releases it on a
 clock edge), so it is timed as an ``hclk`` input with the AHB budget and
 used directly. Only the reset

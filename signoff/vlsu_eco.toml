@@ -97,14 +97,8 @@ reason = "the command handshake's request and acknowledge, the stale flag and ea
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage1", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage2", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_cmd_cdc.u_core_reset_hclk_sync.sync_stage1", "u_cmd_cdc.u_core_reset_hclk_sync.sync_stage2", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
 reason = "the core reset is synchronized into clk, and into hclk for the command crossing's AHB side"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_cmd_cdc.u_core_half_reset_sync.sync_stage1", "u_cmd_cdc.u_core_half_reset_sync.sync_stage2"]
-reason = "the AHB reset is synchronized into clk, so that both halves of the command crossing are reset when either reset asserts"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,7 +114,7 @@ reason = "the answer code is held in clk registers until the acknowledge has cro
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the raw core reset only gates the port handshakes and the lanes' port handshakes while it is low; the registers behind them are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
+reason = "the raw core reset only gates the port handshakes and the lanes' port handshakes while it is low; the interface requires clk to give at least three rising edges while rst_n is low, since with clk stopped through the reset, or a pulse without a rising clk edge, no register is cleared; with those edges the registers behind the handshakes are held by the synchronized reset from two cycles after it falls until two cycles after it rises, so they never see it rise"
 
 [[crossing]]
 scheme = "other"
