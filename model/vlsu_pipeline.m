@@ -35,6 +35,10 @@ const
   -- refuse a store start more than this many groups ahead of an older load
   AHEAD_LIMIT: LOAD_RESERVE;
 
+  -- measure that distance from the lanes' place in the load; false replays
+  -- the rule that measured it from the load's next unread group
+  LOAD_POINT_AT_LANES: true;
+
   -- refusal clauses of CODE 6 beyond the distance to a load; false replays
   -- the deadlock that each one removes
   REFUSE_STRIDE_ZERO: true;
@@ -376,24 +380,6 @@ begin
   return true;
 end;
 
--- The first group of a stream that has not yet entered the table
-function next_to_enter(t: stream_t): group_count_t;
-begin
-  for h: group_t do
-    if is_group(t, h) then
-      switch stream[t].group[h].state
-      case G_WAIT, G_ALLOC:
-        return h;
-      case G_HELD:
-        if stream[t].kind = STORE then
-          return h;
-        end;
-      end;
-    end;
-  end;
-  return GROUPS;
-end;
-
 -- Slot pools with a reservation for each other stream number that holds too few
 
 function reserves(t: stream_t; k: kind_t): boolean;
@@ -574,11 +560,41 @@ end;
 
 -- Start of a stream: ages, the program-order reference, and CODE 6
 
--- Refusal of a store start against an older load's unread range
+-- Footprint of an older stream: a load's groups not yet arrived, a store's not yet written
+function footprint_start(t: stream_t): group_count_t;
+begin
+  for h: group_t do
+    if is_group(t, h) then
+      switch stream[t].group[h].state
+      case G_WAIT, G_ALLOC, G_TABLE:
+        return h;
+      case G_ARRIVED, G_HELD, G_RELEASED, G_DRAINED:
+        if stream[t].kind = STORE then
+          return h;
+        end;
+      end;
+    end;
+  end;
+  return GROUPS;
+end;
+
+-- The first group of a load that some lane has not yet taken
+function lanes_place(t: stream_t): group_count_t;
+begin
+  for h: group_t do
+    if is_group(t, h) & stream[t].group[h].state != G_DONE then
+      return h;
+    end;
+  end;
+  return GROUPS;
+end;
+
+-- Refusal of a store start against an older load
 function refused_by_load(s: stream_t; t: stream_t): boolean;
 var next: group_count_t;
+var point: group_count_t;
 begin
-  next := next_to_enter(t);
+  next := footprint_start(t);
   if next = GROUPS then
     return false;
   end;
@@ -591,21 +607,30 @@ begin
   if stream[s].span > stream[t].span & REFUSE_WIDER_STORE then
     return true;
   end;
-  return stream[s].base > first_cell(t, next) + AHEAD_LIMIT * stream[t].span;
+
+  -- step the point back from the read port to the lanes, which feed the store
+  point := next;
+  if LOAD_POINT_AT_LANES then
+    point := lanes_place(t);
+  end;
+  return stream[s].base > first_cell(t, point) + AHEAD_LIMIT * stream[t].span;
 end;
 
--- Refusal against an older store's groups that have not yet entered the table
+-- Refusal against an older store's groups that are not yet written
 function refused_by_store(s: stream_t; t: stream_t): boolean;
 var next: group_count_t;
 begin
-  next := next_to_enter(t);
+  next := footprint_start(t);
   if !CHECK_OLDER_STORES | next = GROUPS then
     return false;
   end;
   if stream[s].base > stream_last(t) | stream_last(s) < first_cell(t, next) then
     return false;
   end;
-  return stream[s].span > stream[t].span | stream[s].base > first_cell(t, next);
+  if stream[s].span > stream[t].span & REFUSE_WIDER_STORE then
+    return true;
+  end;
+  return stream[s].base > first_cell(t, next);
 end;
 
 procedure start_stream(s: stream_t);
