@@ -24,7 +24,11 @@ MODEL_FAULTS := \
 	vlsu_pipeline:FAULT:1 \
 	vlsu_pipeline:FAULT:2 \
 	vlsu_pipeline:FAULT:3 \
-	vlsu_pipeline:RESERVE_IDLE_STREAMS:false
+	vlsu_pipeline:RESERVE_IDLE_STREAMS:false \
+	vlsu_pipeline:REFUSE_STRIDE_ZERO:false \
+	vlsu_pipeline:REFUSE_WIDER_STORE:false \
+	vlsu_pipeline:CHECK_OLDER_STORES:false \
+	vlsu_pipeline:LOAD_POINT_AT_LANES:false
 
 .PHONY: model model-faults model-clean model-tools
 
