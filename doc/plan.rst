@@ -623,6 +623,75 @@ packing, write masks, ordering and rates that this specification states.
 Two Murphi models check the ordering, one of the messages and one of the
 range-tag and wakeup pipeline, cycle by cycle. ``make model`` runs them.
 
+The pipeline model has three stream numbers, two lanes, three load slots,
+four store slots and two range-tag entries, with a reserve of one load slot
+and one store slot per stream number. Its groups are runs of memory cells,
+one line and one word per lane each, and its strides are positive. A lane
+turns load word k into word k of every store that the load feeds, and holds
+at most two words of one store before it stops taking that load's words.
+The model leaves out the datapath stages between the read port and the load
+buffer, short groups, bank conflicts, reset, the AHB side and the
+scoreboard SRAM's schedule. A store start is refused with CODE 6 as the
+RTL checks it, with the distance to a load measured from the lanes' place
+and four groups scaled to one. The scenarios cover in-place
+and shifted copies, a half-stride store, a reduction, two stores or loads
+that the lanes take in either order, a load of stride 0, a wider store and
+two stores fed from one load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Messages
+     - 3,380,256
+     - 60 s
+     - pass
+   * - Pipeline
+     - 88,433
+     - 51 s
+     - pass
+
+``make model-faults`` rebuilds each model with one constant changed, and
+every variant must fail. The replayed findings of the pipeline model are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Failing scenario
+     - States, time
+   * - ``RESERVE_IDLE_STREAMS`` false
+     - ``LOADS_REVERSED`` deadlocks
+     - 400,357, 297 s
+   * - ``REFUSE_STRIDE_ZERO`` false
+     - ``STRIDE_ZERO`` deadlocks
+     - 88,898, 51 s
+   * - ``REFUSE_WIDER_STORE`` false
+     - ``WIDER_STORE`` deadlocks
+     - 88,746, 50 s
+   * - ``CHECK_OLDER_STORES`` false
+     - ``STORE_AHEAD_OF_STORE`` deadlocks
+     - 138,449, 100 s
+   * - ``LOAD_POINT_AT_LANES`` false
+     - ``STORE_BEHIND_STORE`` deadlocks
+     - 89,851, 56 s
+
+With ``LOAD_POINT_AT_LANES`` false, the distance to a load is measured from
+its next unread group. The load reads three groups while the lanes take
+two, and both stores of ``STORE_BEHIND_STORE`` are then accepted. The
+younger store, starved to its reserved store slot, lets the lanes take too
+few load words for the load to free a slot and read the group that the
+older store's first group waits on.
+
+The planted faults (``FAULT`` 1 to 3 in each model and two replays in the
+messages model) are caught in under 2 s, except the pipeline model's
+``FAULT`` 2 (196,252 states, 123 s). The ``RESERVE_IDLE_STREAMS`` run
+comes within 3 s of the 300 s limit, so on a loaded machine it can end as
+a timeout, which the target reports as not caught.
+
 The self-checking top-level testbench drives the AHB registers, a memory
 model that reorders responses between streams, and lane models on the
 chaining ports. Its sustained workload prints the figures that the limits
