@@ -718,9 +718,9 @@ older store's first group waits on.
 
 The planted faults (``FAULT`` 1 to 3 in each model and two replays in the
 messages model) are caught in under 2 s, except the pipeline model's
-``FAULT`` 2 (196,252 states, 123 s). The ``RESERVE_IDLE_STREAMS`` run
-comes within 3 s of the 300 s limit, so on a loaded machine it can end as
-a timeout, which the target reports as not caught.
+``FAULT`` 2 (196,252 states, 123 s) and the ``RESERVE_IDLE_STREAMS``
+replay (400,357 states, 297 s). Each run has a limit of 600 s, and a run
+that reaches it is reported as not caught.
 
 The self-checking top-level testbench drives the AHB registers, a memory
 model that reorders responses between streams, and lane models on the

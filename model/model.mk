@@ -3,7 +3,7 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 3
-MODEL_TIME_LIMIT ?= 300
+MODEL_TIME_LIMIT ?= 600
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_RUMUR ?= rumur
