@@ -146,8 +146,10 @@ Second round
        while one stays free for every other active store stream that holds
        none. The store ports have a ready bit per stream, so a lane never
        offers a word that cannot be taken.
-     - ``streams`` run (A of 64 groups, B's group 0 inside A's group 63);
-       the pipeline model.
+     - ``streams`` run: the case as stated (A of 64 groups, B's group 0
+       inside A's group 63) is now refused with CODE 6, and B started on
+       A's base, with A's write answers held, fills 13 store slots while A
+       still has groups to write, and both finish; the pipeline model.
    * - S3
      - ``a[i] + b[i]`` from two load streams: the lanes wait for B while A's
        word blocks the port and A holds all 64 load slots.
@@ -161,9 +163,10 @@ Second round
      - A chained copy to a higher overlapping address: the store's first
        group waits for a load group further ahead than the buffers hold.
      - high
-     - A store start that overlaps an older active load stream's unread
-       range more than four groups ahead is refused (CODE 6). The
-       specification states the distance.
+     - A store start that overlaps an older active load stream more than
+       four groups past the load's next untaken group is refused
+       (CODE 6). The specification states the distance and the rest of
+       the rule.
      - ``overlap`` and ``refused`` runs (exactly four groups ahead is
        accepted and finishes, four groups and one element is refused, in
        both directions).
