@@ -168,8 +168,8 @@ checks at both levels, every testbench run again in the four-state
 simulator, a four-state check that no control output is unknown after
 reset, the lane flow through its views with its own checks and an
 equivalence proof of its placed netlist, and the sign-off command's early
-checks at both levels. It took 18 minutes on 15 cores in the last
-clean-clone run, beside a sign-off run. Results go to `build/`.
+checks at both levels. It took 13 minutes on 15 cores in the last
+clean-clone run. Results go to `build/`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command whole at each level, and then the project's own checks:
