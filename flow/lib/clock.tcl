@@ -105,3 +105,73 @@ proc align_lane_clocks {pins tolerance cell} {
     }
     puts "clock: $added buffers in front of early lanes' clock pins"
 }
+
+# Worst slack over the paths that the arguments of find_timing_paths select
+proc worst_path_slack {args} {
+    set ends [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        error "clock: no timed path $args"
+    }
+    get_property [lindex $ends 0] slack
+}
+
+# Setup at SS and hold at FF of the paths into a lane's input pins, and setup of the paths out of the lane
+proc lane_window {lane} {
+    set inputs [get_pins -of_objects $lane -filter "direction==input"]
+    list [worst_path_slack -path_delay max -scenes ss -to $inputs] \
+        [worst_path_slack -path_delay min -scenes ff -to $inputs] \
+        [worst_path_slack -path_delay max -scenes ss -from $lane]
+}
+
+# Trim each lane's clock on the routed top, so that its inputs' setup and hold keep their goals alike
+# The tree aligns the lanes on placement estimates. On routed wires they spread over 43 ps at SS in T25, and
+# the early ones missed setup on chn_ld_ready with 30 to 42 ps of hold in hand. A buffer at a lane's clock
+# pin raises its inputs' setup, lowers their hold and lowers its outputs' setup. Each buffer added is the
+# cell that leaves the smaller of the inputs' setup and hold, less their goals, highest, and it stays only
+# where that gains min_gain ps and the outputs keep output_floor ps. The changed nets have no parasitics
+# until they are routed and extracted again.
+proc trim_lane_clocks {lanes setup_goal hold_goal output_floor min_gain cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    foreach lane $lanes {
+        set name [get_full_name $lane]
+        lassign [lane_window $lane] setup hold output
+        set score [expr {min($setup - $setup_goal, $hold - $hold_goal)}]
+        puts [format "clock: %s inputs setup %.1f ps, hold %.1f ps, outputs setup %.1f ps" $name $setup $hold $output]
+        for {set count 0} {$count < 4} {incr count} {
+            set pin [get_pins $name/clk]
+            set db_net [[sta::sta_to_db_pin $pin] getNet]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location \
+                [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name lane_clock_delay \
+                -net_name lane_clock_delay]
+            set buffer [get_full_name $buffer]
+            [sta::sta_to_db_net [get_nets -of_objects [get_pins $name/clk]]] setSigType CLOCK
+            set best {}
+            foreach cell $cells {
+                replace_cell [get_cells $buffer] [lindex [get_lib_cells */$cell] 0]
+                lassign [lane_window $lane] new_setup new_hold new_output
+                set new_score [expr {min($new_setup - $setup_goal, $new_hold - $hold_goal)}]
+                puts [format "clock: %s with %s: inputs setup %.1f ps, hold %.1f ps, outputs setup %.1f ps" \
+                    $name $cell $new_setup $new_hold $new_output]
+                if {$new_output < $output_floor} continue
+                if {$best eq "" || $new_score > [lindex $best 0]} {
+                    set best [list $new_score $cell $new_setup $new_hold $new_output]
+                }
+            }
+            if {$best eq "" || [lindex $best 0] < $score + $min_gain} {
+                remove_buffers $buffer
+                break
+            }
+            lassign $best score cell setup hold output
+            replace_cell [get_cells $buffer] [lindex [get_lib_cells */$cell] 0]
+            if {[$db_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$db_net getWire]
+            }
+            incr added
+            puts [format "clock: %s delayed by %s: inputs setup %.1f ps, hold %.1f ps, outputs setup %.1f ps" \
+                $name $cell $setup $hold $output]
+        }
+    }
+    puts "clock: $added buffers added in front of lanes' clock pins on the routed top"
+}

@@ -27,6 +27,23 @@ route_changes $reports eco_split {
     split_slow_nets $slow_pins BUFx6f_ASAP7_75t_R
 }
 
+read_routed_parasitics $build $kit
+read_constraints_again $sdc
+
+# Trim the lanes' clocks on the extracted wires, aiming at 20 ps of setup and 12 ps of hold on their inputs
+# and keeping 10 ps of setup on their outputs
+# The hold goal is the 8 ps of the repair below with 4 ps more, since the router reads hold at the lane pins
+# up to 7.2 ps better than sign-off. A lane's outputs can hold the first trim back on hold buffers that the
+# later clock leaves spare, so those are taken out and the lanes are trimmed once more.
+set lanes [get_cells -filter "ref_name==vlsu_lane" u_lane*]
+set trim_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+route_changes $reports eco_clock {
+    trim_lane_clocks $lanes 20.0 12.0 10.0 0.5 $trim_cells
+    remove_spare_hold_buffers 8.0 25.0
+    trim_lane_clocks $lanes 20.0 12.0 10.0 0.5 $trim_cells
+}
+
 # Speed up the paths under 25 ps of setup that have 12 ps of hold to give
 read_routed_parasitics $build $kit
 read_constraints_again $sdc
