@@ -34,13 +34,15 @@ read_constraints_again $sdc
 # and keeping 10 ps of setup on their outputs
 # The hold goal is the 8 ps of the repair below with 4 ps more, since the router reads hold at the lane pins
 # up to 7.2 ps better than sign-off. A lane's outputs can hold the first trim back on hold buffers that the
-# later clock leaves spare, so those are taken out and the lanes are trimmed once more.
+# later clock leaves spare, so those are taken out and the lanes are trimmed once more. Spare ones are taken
+# out up to 40 ps of setup here, because the kit update's slower wires and lane views otherwise found 221 on
+# the chaining outputs, and the ECO would have taken each out of the frozen placement.
 set lanes [get_cells -filter "ref_name==vlsu_lane" u_lane*]
 set trim_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
     BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 route_changes $reports eco_clock {
     trim_lane_clocks $lanes 20.0 12.0 10.0 0.5 $trim_cells
-    remove_spare_hold_buffers 8.0 25.0
+    remove_spare_hold_buffers 8.0 40.0
     trim_lane_clocks $lanes 20.0 12.0 10.0 0.5 $trim_cells
 }
 
