@@ -14,9 +14,9 @@ gds = "build/vlsu_eco/final.gds"
 [frozen]
 start = "build/vlsu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Two spare hold buffers on chaining inputs into u_lane1 and u_lane7 are taken out by the ECO's own timing
-except = ["hold196147", "hold196426"]
-reason = "the kit update ECO adds and resizes cells inside the top and the lanes, and keeps the block's abstract and every other placed cell, the lanes among them, where it was; it takes out two hold buffers on chn_st_stream into u_lane1 and u_lane7, whose paths had under 25 ps of setup at SS on the updated kit and more hold at FF than the 8 ps that the ECO keeps"
+# Seven spare hold buffers into the range table and the store wakeup are taken out by the ECO's own timing
+except = ["hold104591", "hold104592", "hold104593", "hold105464", "hold105465", "hold108261", "hold108262"]
+reason = "the kit update ECO adds and resizes cells inside the top and the lanes, and keeps the block's abstract and every other placed cell, the lanes among them, where it was; it takes out seven hold buffers on the paths into u_range_table.entry_open[7] and u_store_wakeup.all_hold[2], which had under 25 ps of setup at SS on the updated kit and more hold at FF than the 8 ps that the ECO keeps"
 
 # Updated kit, with the banned cells out of its Liberty and 10% more capacitance on M1 to M4
 # The copy holds only the cell libraries that the flow reads, so one pattern takes each corner's.

@@ -56,8 +56,11 @@ read_routed_parasitics $build $kit
 read_constraints_again $sdc
 swap_slow_paths 25.0 12.0
 
-# Repair setup and hold on extracted wires, as the frozen top's repair stage does
+# Repair setup and hold on extracted wires, as the frozen top's repair stage does, with the unchanged cells held
+# The repair's legalization otherwise moved two frozen neighbours of an input buffer that it upsized.
+hold_unchanged $build/frozen_cells.tsv
 repair_routed_setup_hold $kit 20 8
+release_unchanged
 
 # Fill the rows, widest decap cells first as in the frozen top
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
