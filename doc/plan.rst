@@ -364,12 +364,24 @@ the top's own registers. Each lane's tree is balanced inside the lane, and
 the top balances the lanes' pins against its own registers with the
 latency that the lane views give. After the tree is built, each lane that
 it reaches earlier than the latest lane gets one buffer or more in front of
-its ``clk`` pin, until it is within 4 ps of that lane at SS. The chaining
-inputs' window lies between the top's port budget and the lane's setup at
-its pin, so a lane whose clock comes early loses setup on them while it has
-hold to spare. The lanes' outputs into the top's registers have more than
-60 ps of setup, so a later lane clock costs nothing there. The ``hclk``
-tree stays at the west end.
+its ``clk`` pin, until it is within 4 ps of that lane at SS.
+
+The chaining inputs' window lies between the top's port budget and the
+lane's setup at its pin, so a lane whose clock comes early loses setup on
+them while it has hold to spare, and one that comes late loses hold. The
+placement estimates that the tree is built on put the lanes within 20 ps of
+each other, but on routed wires they spread over 43 ps at SS (run T25).
+The routed repair stage therefore trims each lane's clock on the extracted
+wires. It adds up to four buffers in front of the lane's ``clk`` pin, each
+of the cell (BUFx2 to BUFx16f, SLVT to RVT) that best balances the worst
+setup of the lane's inputs at SS against 20 ps and their worst hold at FF
+against 12 ps, and keeps a buffer only where it gains and the lane's
+outputs keep 10 ps of setup. The 12 ps are the repair's hold margin of
+8 ps and 4 ps more, because the router reads hold at the lane pins up to
+7.2 ps better than sign-off (see Repair margins). A later lane clock also
+costs setup on the lanes' outputs, where the route stage's hold buffers can
+take most of it, so the spare ones are taken out after a first pass and the
+lanes are trimmed once more. The ``hclk`` tree stays at the west end.
 Flat timing across the hierarchy is checked by a script of the project's
 own.
 
