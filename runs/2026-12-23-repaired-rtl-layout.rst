@@ -1,5 +1,5 @@
-Top layout of the repaired RTL (T25)
-====================================
+Top layout of the repaired RTL (T25 to T27, E5)
+===============================================
 
 The RTL changed after release 1.1 to mend seven faults at the ports (see
 the design plan, RTL freeze). Only the top's RTL changed: the lane's
@@ -48,7 +48,107 @@ reference, did not follow.
      - +8.5
      - 84,362 um², 60%
 
-Not run on T25: the other sign-off checks, flat timing, the ECO and the
-project's own layout checks. The top needs its lanes' clock delays set
-against the port reference, or an equal remedy, before a whole run. The
-excerpt is ``runs/excerpts/t25-slack.txt``.
+The excerpt is ``runs/excerpts/t25-slack.txt``.
+
+The lanes' windows
+------------------
+
+On T25's routed wires the lanes' clock pins spread over 43 ps at SS
+(333.8 to 376.7 ps), against 20 ps on the placement estimates that the
+tree's alignment used. The router's worst setup and hold of each lane's
+inputs show where each lane sits in its window:
+
+.. list-table:: T25, router at the finish stage, each lane's inputs (ps)
+   :header-rows: 1
+
+   * - Lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Setup at SS
+     - +5.6
+     - +0.2
+     - +2.3
+     - -1.6
+     - +23.3
+     - +8.5
+     - +10.2
+     - +9.6
+   * - Hold at FF
+     - +30.8
+     - +41.8
+     - +34.2
+     - +36.0
+     - +9.6
+     - +21.0
+     - +22.8
+     - +18.0
+
+Setup and hold add up to 28 to 42 ps a lane, against 37 to 57 ps on T24.
+That fits the deeper reference register, whose added latency counts more
+at SS than at FF.
+Every lane but u_lane4 had setup to gain from a later clock. A lane's
+window is set only by its clock pin, since its inputs come from the ports
+through one buffer, so the fix is a trim of each lane's clock on routed
+wires (design plan, Clocks, resets and test). The routed repair stage adds
+buffers at the lanes' clock pins, choosing the cell that best balances the
+inputs' setup against 20 ps and their hold against 12 ps, while the
+outputs keep 10 ps.
+
+T26 and T27
+-----------
+
+In T26 the trim added eight buffers (BUFx2 to BUFx16f) in front of seven
+lanes, and u_lane4 kept its clock. The router closed at +20.6 ps and the
+sign-off slack check passed with +17.1 ps of setup and +5.5 ps of hold.
+The kit-update ECO of T26 then took 221 spare hold buffers off the
+chaining outputs, whose setup the updated kit lowers, and moved three
+frozen cells. T27 takes spare hold buffers out up to 40 ps of setup
+between the trim's two passes (1,581 against 720), and its own timing
+stays within 0.3 ps of T26's. Its ECO E5 holds the unchanged cells through the routed
+repair as well, and takes out seven hold buffers, which
+``signoff/vlsu_eco.toml`` excuses by name.
+
+.. list-table:: Top, router at the finish stage and sign-off slack check (ps)
+   :header-rows: 1
+
+   * - Run
+     - Router setup
+     - Sign-off setup (SS)
+     - Sign-off hold (FF)
+     - Area, utilization
+   * - T24 (1.1)
+     - +18.0
+     - +21.2
+     - +7.3
+     - 83,911 um², 59%
+   * - T25
+     - -1.6
+     - -3.4
+     - +8.5
+     - 84,362 um², 60%
+   * - T27
+     - +20.6
+     - +16.8
+     - +5.6
+     - 84,222 um², 60%
+   * - E5, ECO of T27
+     - +15.1
+     - +11.6
+     - +8.2
+     - 25 added, 7 removed, 174 resized, none moved
+
+T27's worst setup is ``chn_ld_ready[24]`` into u_lane6 and its worst hold
+``chn_st_data[491]`` into u_lane7, so the repaired top misses the 20 ps
+that release 1.1 aimed at by 3.2 ps. The trim's smallest step is about
+11 ps of setup for 8 ps of hold, and u_lane6 and u_lane7 have no whole
+step left. The frozen and ECO top keep 10,597 and 10,590 hold buffers,
+against 6,309 in T24, most of them on the chaining outputs from the route
+stage's repair on global routes. The excerpt is
+``runs/excerpts/t27-slack.txt``. The whole sign-off runs of T27 and E5 are
+recorded with release run R6.
