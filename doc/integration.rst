@@ -13,30 +13,36 @@ in whole and release runs of the sign-off command, and what is still open
 stands in the README. Both levels are routed to GDS,
 and the views below are built from the routed databases.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 keeps the block's outline, its pins with their positions and
-order, and every port's behaviour, so it drops into the place of
-release 1.0. The layout inside is new, with more timing margin, and you
-receive both the frozen design and its ECO.
+Release 1.2 keeps the block's outline, its pins with their positions and
+order, and the lane partition of release 1.1, whose layout and views are
+the same. The top's RTL mends seven faults at the ports, and the top is
+laid out again.
 
-- The top's timing models change at the ports whose paths the repair
-  moved. At SS the chaining inputs' setup arcs are up to 22 ps shorter on
-  ``chn_ld_ready`` and 16 ps longer on ``chn_st_stream``, and the memory
-  inputs' arcs are shorter by far (``mem_rd_rsp_data`` from +15 to
-  -123 ps, ``mem_wr_rsp_tag`` from -11 to -142 ps). At FF the hold arcs of
-  the chaining and memory inputs are 3 to 23 ps shorter. Time your own
-  paths against the 1.1 models.
-- The lane's views ask about 20 ps less hold at FF on the chaining inputs,
-  because the lane now takes them up to 20 ps before its mean clock and
-  pads their short branches itself. Their setup at SS is up to 7.5 ps
-  longer on ``chn_ld_ready`` and 25.6 ps on ``chn_st_stream``. You need the
-  lane's views only to time the block flat.
-- Each lane's clock pin is reached within a few picoseconds of the other
-  lanes' at SS, and the top holds about a fifth fewer hold buffers (6,309 against 8,111).
-- The power at TT with the ``func`` workload is given under Power and IR
-  drop, beside release 1.0's.
+- A stride of -64 moves one element a line, as every other stride of 64
+  bytes or more does.
+- A reset of either domain during a start's crossing no longer gives the
+  next start the wrong answer, and no start or running stream goes on
+  after a core reset of three ``clk`` edges or more.
+- ``BUSY`` reads 0 for every stream during a core reset.
+- A write to ``CONTROL`` or ``UNIT_STATUS`` that is neither a start nor a
+  clear takes at most one wait state and ends OKAY, in a core reset too.
+- CODE 6 refuses more stores that overlap an older stream. It refuses a
+  store over a load of stride 0, a store whose stride has the older
+  stream's sign and a larger magnitude, and a store ahead of an older
+  store's next unwritten group, and it counts a load's four groups from
+  its next untaken group (interface specification, Ordering). Some of the
+  stores that these rules refuse hung in 1.1.
+- CODE 6 no longer refuses close stores near either end of the address
+  space.
+- The top's timing models change at every port. Time your own paths
+  against the 1.2 models.
+- Each lane's clock is trimmed on the routed top, so the lanes' clock pins
+  are no longer within a few picoseconds of each other. The top holds
+  more hold buffers than in 1.1 (10,597 against 6,309 in the frozen
+  design), most of them on the chaining outputs.
 
 Views
 -----
@@ -213,7 +219,8 @@ them too. Three things to know when you use them:
   setup arc against each clock and no hold arc.
 - The input drivers are not in the models, so your own drivers are timed
   once; the output loads are yours as well.
-- The area in the models (50,202 um2) is the area of the top's own cells.
+- The area in the ECO design's models (51,013 um2) is the area of the
+  top's own cells.
   Use the outline above for the block's footprint (145,911 um2).
 
 Timing through the SRAMs rests on their typical-only views, so those
@@ -228,7 +235,7 @@ supplies on all of them, so your grid's own drop to those straps comes on
 top. Each lane's drop is measured at its own M6 pins, and the top's at the
 worst lane's supply node, so the two add up.
 
-.. list-table:: Static IR drop of the ECO design (lane ER8, top ER6)
+.. list-table:: Static IR drop of the ECO design (lane ER10, top ER8)
    :header-rows: 1
 
    * - Rail
@@ -243,7 +250,7 @@ worst lane's supply node, so the two add up.
      - 3%
    * - ``VSS``
      - 0.55% (3.88 mV)
-     - 1.96% (13.7 mV, ``u_lane5``)
+     - 1.95% (13.7 mV, ``u_lane7``)
      - 2.51%
      - 3%
 
@@ -251,17 +258,17 @@ worst lane's supply node, so the two add up.
    :header-rows: 1
 
    * - Design
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Frozen, block with its lanes
-     - 291.6 mW (top S12)
-     - 291.3 mW (top S13)
+     - 291.3 mW (top S14)
+     - 291.7 mW (top S15)
    * - ECO, block with its lanes
-     - 293.9 mW (top ER4)
-     - 293.7 mW (top ER6)
+     - 293.7 mW (top ER7)
+     - 294.0 mW (top ER8)
    * - ECO, one lane
-     - 30.3 mW (lane ER6)
-     - 30.4 mW (lane ER8)
+     - 30.4 mW (lane ER9)
+     - 30.4 mW (lane ER10)
 
 The SRAMs' power is what their Liberty states, so power and the drop
 inside the lanes are estimates.
@@ -313,13 +320,13 @@ footprint, and then repairs setup and hold aiming at 20 ps and 8 ps.
      - 0
      - hold buffers added, cells resized by the repair
    * - ``vlsu``
-     - 34
-     - 2
-     - 166
+     - 25
+     - 7
+     - 174
      - 0
      - buffers added on the nets from lane pins that came within 10% of
-       the slew limit, cells swapped to SLVT, two spare hold buffers taken
-       out on the chaining inputs
+       the slew limit, cells swapped to SLVT, seven spare hold buffers
+       taken out on paths into the range table and the store wakeup
 
 Fill and tap cells are not counted. The lanes stay where they were, and
 the ECO's sign-off configuration holds the top to the frozen ports, pins

@@ -1041,4 +1041,6 @@ passes now:
        because the limit lost its carry.
      - The stream table's shared adder has 49 bits.
 
-The lane's RTL did not change, and its layout is the same.
+The lane's RTL did not change, and its layout is the same. The top was
+laid out again, and both levels and their kit-update ECO passed sign-off
+as release 1.2.
