@@ -1,6 +1,6 @@
 # waal-vlsu
 
-Version 1.1, with RTL repairs that are not yet laid out
+Version 1.2
 
 The chained vector load-store unit of a vector core, on ASAP7 at 900 MHz.
 It sits between one L2 slice and the core's eight arithmetic lanes and moves
@@ -14,88 +14,80 @@ slices (32 SRAM macros in all).
 ![Routed top level after the kit-update ECO](runs/pictures/vlsu_eco.png)
 
 The block is handed over as two designs, the frozen design and its
-kit-update ECO, and the chip integrates the ECO. The figures of 1.1 come
-from run R5, `make signoff` from a clean checkout of commit 5e0118e with
+kit-update ECO, and the chip integrates the ECO. The figures of 1.2 come
+from run R6, `make signoff` from a clean checkout of commit b69d015 with
 an empty build folder, in which every one of its 35 steps passed. All
-four of its sign-off runs gave SIGNOFF PASS, the frozen levels in whole
-runs with `--record` (lane S10, top S14) and the ECO levels in release
-runs (lane ER9, top ER7). The own checks passed on both designs: no
-banned cell, outlines, pins and macro placements as frozen, scan shift
-through every chain, the four-state reset check, flat timing, size and
-the SLVT share. `make handoff` wrote both designs with one manifest (see
-[doc/integration.rst](doc/integration.rst)).
+four of its sign-off runs gave SIGNOFF PASS in whole runs with `--record`
+(lane S11, top S15, lane ER10, top ER8), and
+the ECO levels then passed their release runs on the same build (lane
+ER11, top ER9), which compare every figure with the recorded rows. The own checks passed on
+both designs: no banned cell, outlines, pins and macro placements as
+frozen, scan shift through every chain, the four-state reset check, flat
+timing, size and the SLVT share. `make handoff` wrote both designs with
+one manifest (see [doc/integration.rst](doc/integration.rst)).
 
-The RTL of this commit is 1.1's with seven faults at the ports mended
-(design plan, RTL freeze): a stride of -64, the command crossing under
-either reset, `BUSY` in a core reset, plain writes to `CONTROL` and
+Release 1.2 mends seven faults at the ports in the top's RTL (design
+plan, RTL freeze): a stride of -64, the command crossing under either
+reset, `BUSY` in a core reset, plain writes to `CONTROL` and
 `UNIT_STATUS`, stores fed through the lanes that deadlocked (CODE 6 now
 covers them), and CODE 6 near the ends of the address space. The
 testbench has a test for each, and [doc/interface.rst](doc/interface.rst)
-states the repaired behaviour. The repaired top has been laid out once
-(run T25), and it misses setup at SS by 3.4 ps on four chaining inputs
-(run record "Top layout of the repaired RTL"). Until the repaired design
-passes sign-off, the figures below and the hand-off built by
-`make signoff` at this commit are not signed off: the signed-off design is
-1.1 at commit 5e0118e.
+states the repaired behaviour. The lane is that of 1.1, and its layout is
+the same byte for byte. The top is laid out again. Its routed repair
+stage now trims each lane's clock on extracted wires, because the tree's
+alignment on placement estimates left the lanes 43 ps apart and the
+repaired top missed setup at SS by 3.4 ps (run record "Top layout of the
+repaired RTL"). The frozen top keeps +16.8 ps of setup at SS, 3.2 ps short
+of the 20 ps that 1.1 aimed at, and the ECO top +11.6 ps against its aim
+of 10. The outline, pins and port budgets are those of 1.1.
 
-Release 1.1 keeps 1.0's RTL, testbench, outlines and pins, and gives the
-block real setup margin: at least 20 ps at SS in the frozen design at both
-levels and flat, and at least 10 ps after the kit update. The router now
-reads timing as sign-off does, so the flow closes on its own figures and
-no script reads a list from a sign-off run (run record "Router and
-sign-off timing"). The lane takes its chaining inputs up to 20 ps before
-its mean clock and pads their short branches itself, and the top brings
-every lane's clock within a few picoseconds of the latest one (run records
-"Hold budget of the lane's chaining inputs" and "Paths under 20 ps of
-setup at SS"). The RTL was frozen at commit 09fc1ad, with one change since
-(commit e0235b8), described under RTL freeze in doc/plan.rst.
-
-Release 1.0 is commit da584af. To rebuild it, clone that commit and run
-`make signoff` with an empty build folder, as run R3 did in 2 h 9 min.
-Its figures are in the tables below and in the runs/signoff.csv of that
-commit.
+Release 1.1 is commit 5e0118e and release 1.0 is commit da584af. To
+rebuild either, clone its commit and run `make signoff` with an empty
+build folder, as runs R5 and R3 did in 2 h 6 min and 2 h 9 min. Their
+figures are in the runs/signoff.csv of those commits and, for 1.1, in the
+tables below.
 
 ## Targets and results
 
-The 1.1 figures come from run R5, `make signoff` from a clean checkout of
-commit 5e0118e: the frozen design's from the whole runs lane S10 and top S14
-(with `--record`), the ECO's from the release runs lane ER9 and top ER7,
-and flat timing from the netlists and extraction of those runs. The 1.0
-figures come from run R3 at commit da584af (lane S8, top S12, lane ER6,
-top ER4). Slacks are in ps.
+The 1.2 figures come from run R6, `make signoff` from a clean checkout of
+commit b69d015: the frozen design's from the whole runs lane S11 and top
+S15, the ECO's from lane ER10 and top ER8, and flat timing from the
+netlists and extraction of those runs. The 1.1 figures come from run R5
+at commit 5e0118e (lane S10, top S14, lane ER9, top ER7). Slacks are in
+ps.
 
 Frozen design:
 
-| Target | Limit | 1.0 (lane S8, top S12) | 1.1 (lane S10, top S14) |
+| Target | Limit | 1.1 (lane S10, top S14) | 1.2 (lane S11, top S15) |
 |---|---|---|---|
-| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more; 1.1 aims at 20 | lane +31.2; top +0.6 (`chn_ld_ready[29]` into `u_lane7`) | lane +32.3; top +21.2 (`chn_ld_ready[0]` into `u_lane0`) |
-| Setup at TT and FF, `func` | slack 0 or more | lane +120.3, +153.7; top +209.1, +298.8 | lane +121.1, +153.7; top +210.1, +298.2 |
-| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +41.7, +109.1, +145.9; top +317.5, +496.5, +599.1 | lane +44.0, +110.1, +146.4; top +272.3, +477.1, +592.7 |
-| Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.0, +26.2, +15.4; top +38.9, +21.2, +3.7 | lane +44.8, +27.7, +11.7; top +35.8, +20.9, +7.3 |
-| Flat timing of the top with its lanes, SS setup, registers and ports | slack 0 or more; 1.1 aims at 20 | +6.7 and +11.8 | +28.4 and +27.6 |
-| Flat timing, FF hold, registers and ports; SS `shift` | slack 0 or more | +5.5 and +4.0; +315.8 | +9.2 and +8.1; +274.7 |
-| Static IR drop, lane + top at the lane's supply node | lane 0.6%, top 2.4%, 3% per rail | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.94 = 2.49% | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.95 = 2.50% |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.6% | lane 2.0%, top 22.0% |
-| Size, placed instances of 8 lanes and the top | plan 256,000 within 10% | 8 x 21,861 + 81,185 = 256,073 (+0.03%) | 8 x 21,992 + 82,773 = 258,709 (+1.1%) |
-| Power at TT, `func` workload, with the lanes | recorded | 291.6 mW | 291.3 mW |
-| DRC and LVS | no class beyond a stock block's | pass; 184,015 markers in the 17 rules that stock blocks also break | pass; 178,953 such markers |
+| Setup at SS with 5% OCV, `clk` 1.111 ns, `func` | slack 0 or more; aim 20 | lane +32.3; top +21.2 (`chn_ld_ready[0]` into `u_lane0`) | lane +32.3; top +16.8 (`chn_ld_ready[24]` into `u_lane6`) |
+| Setup at TT and FF, `func` | slack 0 or more | lane +121.1, +153.7; top +210.1, +298.2 | lane +121.1, +153.7; top +224.1, +325.6 |
+| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +44.0, +110.1, +146.4; top +272.3, +477.1, +592.7 | lane +44.0, +110.1, +146.4; top +205.6, +426.3, +549.0 |
+| Hold at SS, TT and FF, both modes | slack 0 or more | lane +44.8, +27.7, +11.7; top +35.8, +20.9, +7.3 | lane +44.8, +27.7, +11.7; top +35.5, +20.1, +5.6 |
+| Flat timing of the top with its lanes, SS setup, registers and ports | slack 0 or more; aim 20 | +28.4 and +27.6 | +32.4 and +31.7 |
+| Flat timing, FF hold, registers and ports; SS `shift` | slack 0 or more | +9.2 and +8.1; +274.7 | +10.0 and +6.7; +207.5 |
+| Static IR drop, lane + top at the lane's supply node | lane 0.6%, top 2.4%, 3% per rail | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.95 = 2.50% | VDD 0.55 + 1.82 = 2.37%; VSS 0.55 + 1.95 = 2.50% |
+| SLVT share of cells | at most 25% | lane 2.0%, top 22.0% | lane 2.0%, top 17.9% |
+| Size, placed instances of 8 lanes and the top | plan 256,000 within 10% | 8 x 21,992 + 82,773 = 258,709 (+1.1%) | 8 x 21,992 + 84,139 = 260,075 (+1.6%) |
+| Power at TT, `func` workload, with the lanes | recorded | 291.3 mW | 291.7 mW |
+| DRC and LVS | no class beyond a stock block's | pass; 178,953 markers in the 17 rules that stock blocks also break | pass; 198,149 such markers |
 
 ECO design:
 
-| Target | Limit | 1.0 (lane ER6, top ER4) | 1.1 (lane ER9, top ER7) |
+| Target | Limit | 1.1 (lane ER9, top ER7) | 1.2 (lane ER10, top ER8) |
 |---|---|---|---|
-| Setup at SS, `func` | slack 0 or more; 1.1 aims at 10 | lane +30.4; top +6.4 (`chn_ld_ready[30]` into `u_lane7`) | lane +30.4; top +14.3 (`wk_ld_rel_slot[1]` into `u_lane0`) |
-| Setup at TT and FF, `func` | slack 0 or more | lane +119.9, +153.3; top +207.2, +297.4 | lane +120.5, +153.3; top +209.2, +298.6 |
-| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +41.0, +108.7, +145.6; top +310.9, +491.1, +594.5 | lane +43.1, +109.4, +145.9; top +265.3, +471.5, +588.1 |
-| Hold at SS, TT and FF, both modes | slack 0 or more | lane +47.7, +29.4, +15.4; top +39.1, +21.7, +3.3 | lane +45.3, +31.2, +18.4; top +35.8, +20.8, +9.6 |
-| Flat timing, SS setup, registers and ports; FF hold | slack 0 or more; 1.1 aims at 10 for setup | +13.3 and +17.9; +5.8 and +3.4 | +21.5 and +29.1; +9.6 and +12.5 |
-| Static IR drop | as above | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.95 = 2.50% | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.96 = 2.51% |
-| SLVT share of cells | at most 25% | lane 3.3%, top 18.9% | lane 2.0%, top 22.2% |
-| Size | as above | 8 x 21,943 + 81,212 = 256,756 (+0.3%) | 8 x 22,106 + 82,805 = 259,653 (+1.4%) |
-| Power at TT, `func` workload | recorded | 293.9 mW | 293.7 mW |
+| Setup at SS, `func` | slack 0 or more; aim 10 | lane +30.4; top +14.3 (`wk_ld_rel_slot[1]` into `u_lane0`) | lane +30.4; top +11.6 (`chn_ld_ready[27]` into `u_lane6`) |
+| Setup at TT and FF, `func` | slack 0 or more | lane +120.5, +153.3; top +209.2, +298.6 | lane +120.5, +153.3; top +221.0, +323.7 |
+| Setup at SS, TT and FF, `shift` | slack 0 or more | lane +43.1, +109.4, +145.9; top +265.3, +471.5, +588.1 | lane +43.1, +109.4, +145.9; top +199.4, +421.6, +545.1 |
+| Hold at SS, TT and FF, both modes | slack 0 or more | lane +45.3, +31.2, +18.4; top +35.8, +20.8, +9.6 | lane +45.3, +31.2, +18.4; top +36.0, +21.1, +8.2 |
+| Flat timing, SS setup, registers and ports; FF hold | slack 0 or more; aim 10 for setup | +21.5 and +29.1; +9.6 and +12.5 | +34.7 and +27.3; +10.2 and +8.3 |
+| Static IR drop | as above | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.96 = 2.51% | VDD 0.55 + 1.83 = 2.38%; VSS 0.55 + 1.95 = 2.51% |
+| SLVT share of cells | at most 25% | lane 2.0%, top 22.2% | lane 2.0%, top 18.1% |
+| Size | as above | 8 x 22,106 + 82,805 = 259,653 (+1.4%) | 8 x 22,106 + 84,157 = 261,005 (+2.0%) |
+| Power at TT, `func` workload | recorded | 293.7 mW | 294.0 mW |
 | Banned cells of the kit update | none | none at either level | none at either level |
-| Outline, pins and macro placements as frozen | identical | identical at both levels | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) |
-| Cells added, removed, resized, moved | recorded | lane 82, 0, 27, 0; top 31, 4, 210, 0 | lane 114, 0, 30, 0; top 34, 2, 166, 0 |
+| Outline, pins and macro placements as frozen | identical | identical at both levels (lane 1,370 pins and 4 SRAMs, top 2,628 pins and 8 lanes) | identical at both levels |
+| Cells added, removed, resized, moved | recorded | lane 114, 0, 30, 0; top 34, 2, 166, 0 | lane 114, 0, 30, 0; top 25, 7, 174, 0 |
 
 Both releases and both designs:
 
@@ -104,25 +96,31 @@ Both releases and both designs:
 | Read and write port line rates, line-aligned unit stride, 8 to 64 bits | 100% | 100% and 100% | testbench `workload`, every top run |
 | Load latency, last line to first chained word | at most 11 cycles | 8 cycles | same |
 | Release latency, complete in all lanes to release | at most 2 cycles | 1 cycle | same |
-| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane`, `eco-scan-top` in R3 and R5 |
+| Scan shift through every chain | every chain | lane 6 chains, top 70 chains, no mismatch | `make scan-lane`, `scan-top`, `eco-scan-lane`, `eco-scan-top` in R5 and R6 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL and ECO netlists) | `make xcheck`, `make eco-xcheck` |
-| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um², the same outlines and pins in 1.0 and 1.1 | every run |
+| Die area | lane 8,820 to 9,000 um², top at most 147,400 um² | lane 94.284 x 94.5 = 8,910 um²; top 851.04 x 171.45 = 145,911 um², the same outlines and pins in 1.0, 1.1 and 1.2 | every run |
 | Channels between lanes, outline | at most 12 um, about 5:1 | 10.26 um; 4.96:1 | top T19 |
-| Coverage of lines and branches | 90% | top 99.4% and 99.4%, lane 99.6% and 99.4% | every whole run |
+| Coverage of lines and branches | 90% | top 99.7% and 99.6%, lane 99.6% and 99.4% | every whole run |
 | Mutants caught, all and control | the sign-off command's limits | top 100% and 95.0% (30 of 30, 19 of 20); lane 86.7% and 90.0% (26 of 30, 18 of 20) | every whole run |
 
 The static IR drop adds the lane's own drop at its M6 pins to the top's
 drop at the worst lane's supply node, against the 3% of the
-specification. In 1.1 the top's worst VDD node is at `u_lane6` (12.7 mV frozen, 12.8 mV ECO) and its worst VSS node at `u_lane5` (13.6 and 13.7 mV); the lanes' own drop is 3.85 mV on VDD and 3.88 mV on VSS in both designs.
+specification. In 1.2 the top's worst VDD node is at `u_lane6` (12.8 mV
+frozen, 12.8 mV ECO) and its worst VSS node at `u_lane7` (13.6 and 13.7 mV);
+the lanes' own drop is 3.85 mV on VDD and 3.88 mV on VSS in both designs.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit.
-The records of 1.1 are runs/2026-12-23-timing-correlation.rst,
-runs/2026-12-23-chaining-hold.rst, runs/2026-12-23-paths-under-20.rst and
-runs/2026-12-23-release-R4.rst and runs/2026-12-23-release-R5.rst. Those of 1.0 are the closure of the frozen
+The records of 1.2 are the layout of the repaired RTL
+(runs/2026-12-23-repaired-rtl-layout.rst) and its release run
+(runs/2026-12-23-release-R6.rst). Those of 1.1 are
+runs/2026-12-23-timing-correlation.rst, runs/2026-12-23-chaining-hold.rst,
+runs/2026-12-23-paths-under-20.rst, runs/2026-12-23-release-R4.rst and
+runs/2026-12-23-release-R5.rst, and those of 1.0 the closure of the frozen
 top (runs/2026-12-21-top-closure.rst), its ECO
 (runs/2026-12-21-kit-eco.rst) and its release runs
-(runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst). The layout of the
-repaired RTL is recorded in runs/2026-12-23-repaired-rtl-layout.rst.
+(runs/2026-12-22-release.rst, runs/2026-12-22-release-R3.rst). No ECO
+script or metal change of an earlier release is left out of 1.2, since
+the kit-update ECO is the only one and runs on the new frozen design.
 
 ## Documents
 
@@ -195,10 +193,12 @@ seven cores each, while the builds and the checks that need no sign-off
 run go on beside them. A step runs even when an earlier one failed,
 unless it needs that one, and build/signoff-all/steps.txt lists each step
 with its exit code and minutes; `make signoff-tally` judges that list
-again. It runs outside CI. In R5 on 15 cores it took 2 h 6 min: the
-layout of both levels 8 minutes, the ECO layouts 3, the whole runs 10
-minutes (lane S10), 56 minutes (top S14), 11 minutes (lane ER9) and
-49 minutes (top ER7). R4 at commit 56b56a3 took 2 h 13 min, R3 at commit da584af took 2 h 9 min. R1 at commit 7a97686 took 4 h 19 min
+again. It runs outside CI. In R6 on 15 cores it took 1 h 35 min: the
+layout of both levels 6 minutes, the ECO layouts 3, the whole runs 7
+minutes (lane S11), 35 minutes (top S15), 7 minutes (lane ER10) and
+46 minutes (top ER8), with `ECO_WHOLE_FLAGS=--record`. R5 at commit
+5e0118e took 2 h 6 min, R3 at commit da584af 2 h 9 min, and R1 at commit
+7a97686 4 h 19 min
 on the 15 cores of an earlier machine. Most of a top run goes to the
 constraint audits at SS, which search from each of the top's 2,626 ports
 twice, and to DRC. Other targets: `make model` (ordering models),
@@ -213,11 +213,18 @@ minutes.
 `signoff/pending` is empty: no row of any kind is open. These items are
 open in the project's own view:
 
-- The repaired RTL has no signed-off layout. Its top (T25) misses setup
-  at SS by 3.4 ps on `chn_ld_ready` bits 4, 7, 12 and 15, because the
-  port budgets' reference register now arrives 26 ps later against the
-  lanes' clocks. The kit-update ECO, the whole sign-off runs of both
-  designs at both levels and `make signoff` are still to be run on it.
+- The frozen top keeps +16.8 ps of setup at SS, short of the 20 ps aim,
+  on `chn_ld_ready` into `u_lane6`, and +5.6 ps of hold at FF on
+  `chn_st_data` into `u_lane7`. Each lane's window of setup and hold on
+  its chaining inputs was 28 to 42 ps wide on the repaired top before the
+  trim (T25), against 37 to 57 ps in 1.1, and the trim of a lane's clock
+  moves in steps of about 11 ps of setup. Widening the windows needs a shallower tree for the
+  top's own registers, which has not been tried.
+- The top holds 10,597 hold buffers (6,309 in 1.1), most of them on the
+  chaining outputs. They come from the route stage's hold repair on global
+  routes, which counts the port budgets from the reference register picked
+  before routing. The routed repair stage takes out only those that paths
+  under 40 ps of setup can spare.
 - CODE 6 refuses a store whose base lies ahead of an older overlapping
   store's next unwritten group even when the two are fed independently
   and could not deadlock, because the unit cannot tell how the lanes feed
@@ -244,10 +251,6 @@ open in the project's own view:
   hold repair, which pads the port's net. The lane's setup arcs at SS
   therefore rose by 7.5 ps on `chn_ld_ready` and 25.6 ps on
   `chn_st_stream` against 1.0, for about 20 ps less hold.
-- The thinnest setup path of the ECO top is now the wakeup's release into
-  `u_lane0` (+14.3 ps), whose clock stayed the earliest of the lanes
-  because its first delay buffer overshot the latest lane and was taken
-  out.
 - Mutants. Mutant 108 of the top's control draw cannot change any
   behaviour, as the plan's verification section explains. In the lane's
   draw, mutants 8, 12, 28 and 91 cannot change any behaviour either, by
