@@ -339,12 +339,48 @@ A transfer with a size other than 32 bits, to an unmapped address, or to an
 address with ``haddr[1:0]`` not zero, ends with the two-cycle ERROR response
 and changes nothing. A write to ``CONTROL`` or ``UNIT_STATUS`` takes one
 wait state, in which its data is read, while ``CORE_RESET`` reads 1 or the
-command crossing is busy. The crossing is busy from the end of a start or
-clear until its answer is back, at most 45 ``clk`` cycles plus 6 ``hclk``
-cycles later. A write that is neither a start nor a clear (``CONTROL`` bit
-0 or ``UNIT_STATUS`` bit 8 is 0) then ends OKAY and is applied. A start or
-clear is held with ``hreadyout`` low until the crossing is free. Every
+command crossing is busy. A write that is neither a start nor a clear
+(``CONTROL`` bit 0 or ``UNIT_STATUS`` bit 8 is 0) then ends OKAY and is
+applied. A start or clear is held with ``hreadyout`` low until the crossing
+is free, and ends at the second rising edge of ``hclk`` after that. Every
 other access ends with no wait state.
+
+The crossing is busy from the end of a start or clear until its answer is
+back, and after a core reset until its core half has left the reset and
+seen the request low. The table gives the longest time for each case,
+allowing two full cycles of the receiving clock for each synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Busy for at most
+   * - A clear, or a start refused with CODE 5
+     - 8 ``clk`` cycles plus 5 ``hclk`` cycles after its write ends.
+   * - A load start
+     - 34 ``clk`` cycles plus 5 ``hclk`` cycles after its write ends.
+   * - A store start
+     - 38 ``clk`` cycles plus 5 ``hclk`` cycles after its write ends, and
+       3 ``clk`` cycles more for each older running stream. Each older
+       load also adds one ``clk`` cycle for each binary digit of its
+       number of groups read ahead of its lanes (5 for 16 to 31 groups).
+   * - A core reset
+     - 3 ``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` rises, at
+       any ratio of the two clocks.
+
+A start refused with CODE 6 takes no longer than the same start accepted.
+The longest start is a store whose count is 2^19 + 1 or more, checked
+against three older running loads, each with as many groups read ahead of
+its lanes as its slots allow. Three loads hold at most 60 load slots, so
+their digits add up to at most 15, and such a start keeps the crossing
+busy for 62 ``clk`` cycles plus 5 ``hclk`` cycles. At ``clk`` 900 MHz and
+``hclk`` 400 MHz, a start or clear held behind it ends after at most 33
+wait states.
+
+``CORE_RESET`` reads 0 from the fifth rising edge of ``hclk`` after
+``rst_n`` rises, so the crossing stays busy beyond that only when 3 ``clk``
+cycles last longer than 2 ``hclk`` cycles. With ``clk`` at 900 MHz it
+never does.
 
 Scan
 ----

@@ -260,6 +260,13 @@ open in the project's own view:
   the lane, and the sign-off command refuses a testbench that reaches
   inside the design. A check bound into the lanes, tried outside the
   testbench, caught mutant 4 and not 108 (see the plan).
+- No testbench run measures how long the command crossing stays busy
+  (interface specification, AHB-Lite slave). Those bounds follow from the
+  crossing's handshake and the stream table's command sequence in the RTL.
+  The judged store starts of `backpressure` wait for an answer for 46
+  `clk` plus 12 `hclk` cycles. That covers the longest refusal at the
+  bench's 900 and 400 MHz, but not at every clock ratio that the
+  integration notes allow.
 - The parasitics of the three corners in the hand-off are one extraction,
   since the kit has one set of extraction rules for every corner.
 
